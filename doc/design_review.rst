@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the project's targets before any design work, by working concrete cases
+through it step by step. Each fault below was shown with a failing case and fixed in the plan, and no
+target was eased. R1 to R12 come from the plan review and S1 to S4 from a second reading of the plan.
+Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top testbench
+(``tb/agg_top_tb.sv``), selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two open groups and blocks that mix keys 3, 5 and 9, the runs reach the carry in key order and
+       least-recently-used replacement evicts each key just before it is needed. Every block leaves three
+       groups, and the eight tiles offer 24 groups a cycle to 8 egress slots (about 21 rows per cycle).
+     - high
+     - Every piece is matched against the open groups as they stood at the start of the block. A miss
+       takes a free group, else the least recently used group that no piece of the block hits, else
+       leaves as a group of its own.
+     - tile bench ``workload`` (groups per block), top bench ``workload`` (64 rows per cycle with
+       ``OPEN_GROUPS`` + 1 keys in the mix)
+   * - R2
+     - The stall also stopped the write side of the ingress buffer. Blocks sent on outstanding credits
+       overwrote each other in I0, seven of eight were lost with their credits, and one credit was left
+       circulating (1 row per cycle for good).
+     - high
+     - Only the read side of the buffer and S1 to C1 are held. I0 and the write side are never held, and
+       the buffer is as deep as the credit count.
+     - tile bench ``backpressure``
+   * - R3
+     - Back-to-back blocks of 8 new keys leave 8 groups a block while E1 sends 4 a cycle, so the backlog
+       grew by 4 a cycle without bound, and a stall that also held E1 would deadlock.
+     - high
+     - A hold from E1's occupancy stops the buffer read side and S1 to C1, and E1 itself is never held.
+       The storage and the hold rule were set again by S3.
+     - tile bench ``burst`` (20 blocks of 8 new keys back to back, 160 groups, with ``egr_ready`` high,
+       toggling and pulsed)
+   * - R4
+     - A set-key-mask packet between data blocks changed the mask at C1, but masking happens at S1, so the
+       blocks behind the packet were masked with the old mask and formed old-mask groups after the flush.
+     - medium
+     - The mask register is written as the packet enters S1. The flush and the reply stay at C1.
+     - tile bench ``config``
+   * - R5
+     - With a count limit of 3 a run of 8 equal keys opened a group of 8. A group open at 1,000 stayed open
+       after the limit was lowered to 100, a group that reached the limit exactly stayed open, and
+       operand 0 had no defined outcome.
+     - high
+     - R1 cuts runs into pieces of at most *L* rows, and a group leaves in the cycle its count reaches
+       *L*. Setting the limit flushes the open groups, and operand 0 is rejected with the old limit kept.
+     - tile bench ``limits`` (limits 1 to 8 against 8-row runs, a limit lowered below an open count,
+       operand 0), tile bench ``fold`` (65,527 rows plus a run of 8)
+   * - R6
+     - ``scan_en`` was 0 in functional and capture modes and 1 in shift, a constant in every mode, which
+       sign-off timing refuses. With the test enable at 1 the clock gates passed no edge in the flow's
+       timer, so no chain link got hold repair.
+     - high
+     - In shift mode ``scan_en`` is free and timed as an input with a 4.0 ns budget. It is buffered from
+       its pin to every scan enable and gate test pin and never registered, and the chain ends connect
+       straight to ``scan_in`` and ``scan_out``.
+     - sign-off timing in shift mode at FF, scan shift simulation of every chain on the final netlist
+       (not run yet)
+   * - R7
+     - With ``egr_ready`` registered inside the tile, a ready that dropped for one cycle let E2 load a new
+       beat over one never taken, so a beat was lost, reordered or duplicated. With ready also registered
+       in the spine, three beats were in flight against a one-beat skid.
+     - high
+     - ``egr_ready`` drives the E2 hold directly, and the top drives it from the registered ready of a
+       2-entry skid per tile.
+     - tile bench ``backpressure`` (random ``egr_ready`` with one-cycle pulses, assertions on held beats
+       and on writes into a full buffer)
+   * - R8
+     - With the sink holding ``egr_ready`` low through reset, the stall kept the clock gates closed, so the
+       synchronous reset never reached the buffer pointers, valid bits and open groups. After reset the
+       tile returned all credits while its buffer still held 8 entries.
+     - high
+     - Every clock gate is forced open while its local reset is asserted, the hold and every valid bit
+       are reset, and the minimum reset length counts the gate's opening edge.
+     - tile bench ``reset``, four-state simulation after reset (not run yet)
+   * - R9
+     - The credit loop was counted as 8 blocks, which is enough only if the partner turns a credit round
+       at once. A partner that registers ``ing_credit`` then sends 8 blocks in 9 cycles (56.9 rows per
+       cycle in all), which the tile bench alone would not show.
+     - medium
+     - The partner registers the credit. The credit count and buffer depth equal the whole loop with the
+       slowest turnaround allowed, 9 blocks, and the top bench's partner uses that turnaround.
+     - top bench ``workload`` with the partner that uses each credit three cycles after it returns
+   * - R10
+     - Retime B feeds tile I0 flop to flop. With the tile's flops clocked 85 ps after the top's, as an
+       unbalanced tree can leave them, hold at FF fails by about 80 ps on about 2,150 inputs, which would
+       take thousands of hold buffers in the spine.
+     - medium
+     - The top's tree is balanced to the tile registers, with each tile clock pin given the tile's measured
+       insertion delay. The tile's input budgets cover the remaining skew.
+     - flat timing script (boundary hold at FF and SS), top cell count after hold repair (not run yet)
+   * - R11
+     - The first outline (96 x 80 um at a 100 um pitch) allowed 3,994 um\ :sup:`2` of cells at 52%, while
+       the stage table alone needed about 6,100 scan flops (2,200 um\ :sup:`2`), which left about
+       0.09 um\ :sup:`2` for each other cell.
+     - medium
+     - The outline is drawn from the register count, about 4,900 um\ :sup:`2` of final cells, a
+       106 x 89 um tile at a 110 um pitch and a die of about 448 x 236 um. The grid is planned for eight
+       bump offsets and analysed per instance.
+     - first synthesis (flop count and cell area), utilization and channel script on the first tile
+       floorplan (not run yet)
+   * - R12
+     - At the cut between tile columns 0 and 1, the ingress gather, a column pair of tile egress on its way
+       to a merge in the middle of its half and the egress outputs came to about 1,450 wires, against the
+       1,300 at the centre that had sized the spine.
+     - medium
+     - Tiles *k* and *k* + 4, which face each other across the spine, are merged first and then the two
+       columns of a stream, so the widest cut is at the centre again. The spine is sized from the widest
+       measured cut.
+     - crossing count at every column boundary and at the centre, global-route congestion of the spine
+       (not run yet)
+   * - S1
+     - With a count limit from 2 to 7, two pieces of one run were both matched against the same open
+       group as it stood at the start of the block, so its rows were counted twice. With *L* = 5, an open
+       count of 2 and a run of 8 cut into 5 and 3, both departures carried the group's 2 rows (12 rows out
+       for 10 in).
+     - high
+     - A full piece (exactly *L* rows) leaves directly without matching. Only the last, shorter piece of a
+       run is matched, so at most one piece per key and block is matched.
+     - tile bench ``limits`` (limits 1, 3, 5 and 7 against 8-row runs, *L* = 5 with an open count of 2)
+   * - S2
+     - The port registers sit behind the whole clock tree. With port budgets counted from the clock pin,
+       the insertion delay would use up the ingress hold margin and the egress setup budget.
+     - medium
+     - Settled in the plan. Port budgets count from the mean clock arrival at the port registers, the
+       chip's tree matches the block's published insertion delay, and the port registers are held within
+       30 ps of their mean arrival.
+     - sign-off timing (clocks and slack checks) on the routed top (not run yet)
+   * - S3
+     - E1 held only 12 entries and its stall assumed the worst case, so every block that left more than 4
+       groups cost a cycle, even in a stream averaging far below one group a block (16 blocks in 17
+       cycles, 7.5 rows per cycle).
+     - high
+     - An 8-entry departure register and a 16-entry queue, with a hold computed from registered occupancy
+       that counts the known drain of the cycle. This one occupancy hold also covers back-pressure at E2.
+     - tile bench ``workload`` (8-group blocks among folding blocks, ``rows_per_cycle`` exactly 8), tile
+       bench ``burst`` and ``backpressure``
+   * - S4
+     - The IR budget was split at the tile pins, so the drop along a tile's M6 straps between the top's M7
+       feeds fell in neither analysis.
+     - medium
+     - The tile's analysis for each instance is fed at that instance's actual M7-to-M6 via positions and
+       added to the top's drop, and the sum is held to 3% at 1.25 times the power.
+     - per-instance IR report (not built yet)
+
+Two points were noted without being counted as faults. The top's own logic is likely to exceed its
+estimate of 15,000 cells, and its count at the first synthesis is recorded rather than padded or cut. The
+credit loop and the skid sizes have no slack beyond what the specification states, so any register added
+on either path needs its depth derived again.

@@ -1,0 +1,528 @@
+Specification
+=============
+
+Lizardfish-AGG is the group-by aggregator of a storage-analytics chip. It takes eight ingress streams
+from the chip's scan and filter engines, each carrying one block of eight rows per cycle, where a row is
+a 16-bit dictionary-coded key and a 16-bit value. Each stream is served by its own tile, which sorts every
+block by key in a bitonic network, folds equal keys into runs, merges the runs into a few open groups
+carried from block to block, and sends a group out when it is evicted, flushed or reaches the count limit.
+A group leaves as its key, a 32-bit sum and a 16-bit count. The top level retimes the ingress buses from
+the south edge to the tiles and merges the tile outputs onto two egress streams of up to four groups a
+beat. The design takes 64 rows per cycle at 1.0 GHz in ASAP7 at SS, 0.63 V and 100 C, and is built as
+eight hardened copies of one logic-only tile under a top level, with no macros. The behaviour at the ports
+is defined in the Interface document, and this document describes the structure that produces it.
+
+Levels and names
+----------------
+
+=========== ============= ======================= =================== ============
+Level       Module        Instances               Planned cells       Cell ceiling
+=========== ============= ======================= =================== ============
+tile        ``agg_tile``  ``u_tile0`` to          26,000              52,000
+                          ``u_tile7``
+top         ``agg_top``   one                     15,000 own logic    30,000
+=========== ============= ======================= =================== ============
+
+The tile is hardened once and placed eight times. Tile *k* serves ingress stream *k*. Tiles 0 to 3 form
+the south row from west to east and tiles 4 to 7 the north row, so column *c* holds tiles *c* and *c* + 4,
+which face each other across the spine. Egress stream 0 carries columns 0 and 1 (tiles 0, 1, 4 and 5) and
+stream 1 carries columns 2 and 3 (tiles 2, 3, 6 and 7), so each stream gathers from one half of the die.
+
+The tile has one sizing parameter, ``OPEN_GROUPS``, the number of open groups. It is 2 in this design and
+the RTL is correct for any value from 1 to 4. It is set once in the tile RTL and never overridden at an
+instance. Throughput does not depend on it. The value is revisited after the first synthesis, to bring
+the tile nearest its planned size.
+
+The tile is built from the units below, one module each.
+
+==================== ===================================================================
+Module               Work
+==================== ===================================================================
+``agg_ingress``      port registers, ingress buffer, credit return
+``agg_sort``         key mask and the six layers of the bitonic network
+``agg_reduce``       runs, cuts at the count limit, segmented scan, piece records
+``agg_carry``        open groups, configuration effects, replies, departure register
+``agg_egress``       egress queue, output buffer, pipeline hold
+``agg_clock_gate``   wrapper of the integrated clock gate cell
+==================== ===================================================================
+
+Clocks, resets and modes
+------------------------
+
+There is one clock port, ``clk``, and one constraint clock of the same name in every mode. The scan shift
+clock arrives on the same pin from the chip's clock controller, so the design has no clock mux and no
+crossing.
+
+=========== =============== ====================================== ======================================
+Mode        ``clk`` period  ``scan_en``                            Use
+=========== =============== ====================================== ======================================
+``func``    1.0 ns          0 by case analysis                     normal operation
+``shift``   10.0 ns         free, timed as an input                scan load and unload
+``capture`` 1.0 ns          0 by case analysis                     at-speed capture, launch on capture
+=========== =============== ====================================== ======================================
+
+Clock uncertainty is 30 ps for setup and 10 ps for hold in every mode. Timing uses 5% on-chip variation
+derates and propagated clocks once the tree is built. It covers the SS, TT and FF corners, and hold is
+checked at FF as well as SS.
+
+Every register is a scan flop (SDFH), which has no reset pin, so every reset is synchronous. Every
+register bank sits behind ``agg_clock_gate``, whose test enable is ``scan_en``. The enable of every
+clock gate is ORed with the local reset, so that a bank closed by a hold still sees the reset.
+
+The reset ``rst_n`` is synchronous and active low. At the top it is registered once near the pin and
+then once for each tile and once for each egress stream, and each tile registers it again before use. Top
+logic therefore sees the reset through two registers and tile logic through three. Only control
+registers are reset: valid bits, buffer pointers and counts, the credit state, the open-group valid bits
+and their order of use, the key mask, the copies of the count limit and the egress occupancy. Data
+registers are not reset.
+
+The minimum reset lengths in the Interface document follow from the edges. A tile returns credits from a
+register, so ``ing_credit`` can still be high in the first cycle after reset reaches the tile register,
+and it is low from the cycle after. The partner, which is reset with the block, must therefore still be
+in reset at the edge that samples that last credit, which needs 2 cycles of reset at the tile and 3 at
+the top, where one more register lies on the reset path. The reset register drives every gate enable
+high one cycle before the edge that clears the banks, so the gate opens in time at either length.
+
+The tile has four scan chains and the top eight chains of its own, so the top has 40 scan inputs and
+outputs. Chains are stitched after placement. ``scan_en`` is never registered. It is a buffered net from
+its pin to the scan enable of every flop and the test enable of every clock gate at both levels, and
+``scan_in`` and ``scan_out`` connect straight to the chain ends. One slow clock cycle separates the last
+shift edge from the launch pulse of a capture test, which gives ``scan_en`` a full shift period to fall.
+
+Tile pipeline
+-------------
+
+A block presented at the tile pins in cycle *n* passes the stages below when no queue lies ahead of it.
+The last column gives the clock edge at which each stage is loaded.
+
+======== ================ ======================================================================= ===========
+Stage    Module           Work                                                                    Edge
+======== ================ ======================================================================= ===========
+I0       ``agg_ingress``  port registers, never held                                              *n* + 1
+I1       ``agg_ingress``  9-entry ingress buffer, read bypassed to S1 when it is empty            none
+S1       ``agg_sort``     key mask, sort key {invalid, masked key}, bitonic layer 1               *n* + 2
+S2 to S6 ``agg_sort``     bitonic layers 2 to 6                                                   *n* + 3
+                                                                                                  to *n* + 7
+R1       ``agg_reduce``   equal-key flags, position in run, piece starts at the count limit       *n* + 8
+R2       ``agg_reduce``   segmented scan, levels 1 and 2                                          *n* + 9
+R3       ``agg_reduce``   segmented scan, level 3, piece records at piece tails, full flags       *n* + 10
+C1       ``agg_carry``    match, fold, allocate, evict, saturate, flush, reply, load of DEP       *n* + 11
+E1       ``agg_egress``   departures compacted into a 16-entry queue, up to 4 entries a beat      *n* + 12
+E2       ``agg_egress``   2-entry output buffer whose head is the output register                 *n* + 13
+======== ================ ======================================================================= ===========
+
+The first departure of the block is therefore at the egress port in cycle *n* + 13, a latency of 13
+cycles against the limit of 18. The spare cycles are kept for stages that placed timing may have to split.
+A stage added between S1 and C1 changes neither the credit loop nor the egress hold. A register added on
+the ingress path ahead of the read into S1, or on the credit return, lengthens the credit loop and needs
+one more credit and one more buffer entry.
+
+The budget is about 700 ps of logic per stage at SS, after clock-to-output, setup, uncertainty and
+derates. The critical paths are the carry loop and the scan adders.
+
+Tile units
+----------
+
+Ingress and credits
+~~~~~~~~~~~~~~~~~~~
+
+I0 registers the ingress ports in every cycle in which ``ing_valid`` is high and is never held. A block in
+I0 is written into the ingress buffer, unless the buffer is empty and the pipeline advances, in which case
+it goes straight into S1. The write side of the buffer is never held. Only the read side stops when the
+egress asks for a hold, so blocks already sent on outstanding credits are always stored.
+
+A block is read when it leaves I0 or the buffer for S1. Each read returns one credit. A pending-credit
+counter is loaded with the credit count (9) during reset, and in each cycle the credit register is set
+when the counter is not zero or a read takes place. The counter gains one for a read and loses one for
+each credit sent. After reset the tile therefore returns 9 credits, one a cycle, and from then on one
+credit for every read. No credit is returned while the tile is in reset.
+
+The buffer cannot overflow. The partner holds at most 9 credits, so the blocks in I0 and the buffer
+together never exceed 9, and a buffer of 9 entries takes every block even when I0 is empty and all 9
+credits are spent.
+
+Sort network
+~~~~~~~~~~~~
+
+S1 ANDs each key with the key mask and forms the 17-bit sort key {invalid, masked key}, where invalid is
+the inverse of the row's valid bit. Each of S1 to S6 then performs one layer of the bitonic network, four
+compare-exchanges that move whole rows of 33 bits (sort key and value). The pairs and directions of each
+layer are those of the Interface document. Equal sort keys never swap. Each layer crosses the full block
+width, so the network is bound by wiring more than by logic, and one layer per stage keeps to one crossing
+a stage.
+
+A configuration packet travels through the sort in order with the blocks, but is never sorted, because
+the exchange select is forced off for a packet. Row 0 carries its opcode, tag and operand unchanged to C1.
+A set-key-mask packet writes the mask register at the edge that loads it into S1, so the block behind it
+is the first to use the new mask. The packet itself is not masked.
+
+Reduce
+~~~~~~
+
+R1 flags each pair of neighbouring valid rows with equal keys, gives each row its position in its run,
+and marks a piece start at every position that is a multiple of the count limit *L*. The cut is a small
+table over the 3-bit position for *L* from 1 to 7. For *L* of 8 or more nothing is cut, because a run
+holds at most 8 rows. R1 keeps its own copy of *L*, which a set-count-limit packet with a non-zero operand
+writes as it enters R1, so the block behind the packet is cut with the new limit.
+
+R2 and R3 perform a three-level segmented scan of sums and counts over the pieces. At each piece tail R3
+forms a piece record of key, 19-bit sum, 4-bit count and a full flag, set when the count equals *L*. A
+piece is identified by the row of its tail, which is its position *p* in the block. The widths hold the
+largest piece, since 8 values of 16 bits sum to less than 2\ :sup:`19` and a count is at most 8.
+
+Carry
+~~~~~
+
+C1 holds the open groups in flops. Each open group has a valid bit, a 16-bit key, a 32-bit sum and a
+16-bit count, and the groups in use are kept in their order of last use. C1 also holds its own copy of
+*L*. It applies a whole block in one cycle by the rule of the Interface document, so that the next block
+folds into the groups that this block opened or updated.
+
+A full piece (exactly *L* rows) leaves directly, without matching. Every piece that is not full is
+matched against the open groups as they stood at the start of the block, and a run has at most one such
+piece, its last. Hence no two pieces of one block are matched for the same key, and no open group can be
+counted twice. For example, with *L* = 5, an open group of count 2 and a run of 8 rows of its key, the run
+is cut into pieces of 5 and 3. The piece of 5 leaves as a group of its own, the piece of 3 hits the open
+group, and the counts add to exactly 5, so the group leaves with count 5 and becomes free.
+
+The departures of a data block are written into the departure register DEP, the departure for piece
+position *p* into slot *p*. A configuration packet that makes the open groups leave (set key mask, flush,
+or set count limit with a non-zero operand) writes open group *g* into slot *g* and its reply into slot
+``OPEN_GROUPS``, then frees every group. A set-count-limit packet also writes C1's copy of *L*. Every
+packet gets exactly one reply, with the status that the Interface document gives.
+
+The carry loop runs from the open keys through the 16-bit compares of the pieces that are not full, the
+hit and miss decisions, the choice among the candidate groups and one 32-bit add per group, back to the
+group registers. The sum of the hitting piece is selected first by an AND-OR, and only then added. A count
+stays at or below 65,535, so the 32-bit sum cannot overflow.
+
+Egress
+~~~~~~
+
+E1 copies the valid entries of DEP, in slot order, into a queue of 16 entries. In every cycle in which
+the E2 accept register is high and the queue is not empty, E1 sends one beat of min(4, *Q*) entries into
+E2, where *Q* is the queue count. E2 is a 2-entry buffer whose head is the output register. Its head pops
+when ``egr_valid`` and ``egr_ready`` are both high. ``egr_ready`` drives the hold of that head directly,
+and it is the one tile input used before a register. The accept register is loaded with (E2 count in the
+next cycle at most 1), so a beat sent under it always fits, and with ``egr_ready`` high in every cycle E2
+stays at one entry and accepts in every cycle. Outputs are zero when ``egr_valid`` is low and in empty
+slots.
+
+One signal, ``hold``, stops the pipeline. It holds the read side of the ingress buffer, every register of
+S1 to R3 and the open groups through their clock gates, and while it is high C1 applies nothing and DEP
+is loaded empty. It is computed from registers only.
+
+==================== ===================================================================================
+Term                 Value in cycle *t*
+==================== ===================================================================================
+*Q*\ :sub:`t`        queue count register
+*S*\ :sub:`t`        entries sent to E2, min(4, *Q*\ :sub:`t`) when the accept register is high, else 0
+*D*\ :sub:`t`        number of valid DEP slots
+``hold``             *Q*\ :sub:`t` − *S*\ :sub:`t` + *D*\ :sub:`t` > 8, where 8 is the queue depth less
+                     the 8 departures that one block can make
+==================== ===================================================================================
+
+The queue count in the next cycle is *Q*\ :sub:`t+1` = *Q*\ :sub:`t` − *S*\ :sub:`t` + *D*\ :sub:`t`, so
+``hold`` rises exactly when the queue would hold more than 8 entries after this cycle's load. If ``hold``
+is high in cycle *t*, DEP is empty in cycle *t* + 1, and the queue cannot grow. If ``hold`` is low,
+*Q*\ :sub:`t+1` is at most 8 and DEP brings at most 8 more, so *Q*\ :sub:`t+2` is at most 16. From an
+empty queue after reset the queue therefore never exceeds 16 entries. The rule assumes that nothing drains
+in the following cycle, which is exactly the case when E2 stops accepting, so this one hold also covers
+back-pressure from ``egr_ready``. No second stall exists.
+
+With E2 accepting in every cycle, the queue after each load is *B*\ :sub:`t` = max(*B*\ :sub:`t−1` − 4,
+0) + *D*\ :sub:`t`, and ``hold`` is *B*\ :sub:`t` > 8. The pipeline therefore never holds as long as
+every *k* consecutive blocks leave at most 4\ *k* + 4 groups. A block of 8 groups that finds at most 4
+entries in the queue passes without a hold, and a stream that averages under one group a block drains the
+queue back to that level within a few cycles. A burst of such blocks, spread out in this way, costs no
+cycle. With two open groups, no block of the peak workload other than one of 8 new keys leaves more than
+3 groups, so 8-group blocks with at least four other blocks between them never cause a hold, and the
+sustained run must show exactly 8 rows per cycle. Two 8-group blocks back to back hold the pipeline for
+one cycle, and three for two. Each cycle of hold delays one read and so one credit. At the top the credit
+loop has no slack, so every cycle of hold costs one ingress cycle. At the tile alone the loop is shorter
+than the credit count, and the first four cycles of hold only fill the ingress buffer, but the buffer
+does not drain while the partner sends at full rate, so later holds cost ingress cycles there too.
+
+Top
+---
+
+The top holds the eight tiles and the logic below, all of it in the spine between the two rows.
+
+===================== ==================================================================================
+Unit                  Work
+===================== ==================================================================================
+reset pipeline        one register near the pin, then one per tile and one per egress stream
+ingress retime A      per stream, one register for each ingress bit (valid, cfg, 8 row valid bits, 256
+                      data bits), in the spine directly above its pin
+ingress retime B      the same bits again, next to the port edge of the owning tile
+credit return         per stream, two registers from the tile's ``ing_credit`` to the pin, mirroring A
+                      and B
+tile skid             per tile, 2-entry buffer of tile beats, with a registered ``egr_ready`` to the tile
+column pack           per column, up to 4 entries from the head beats of the two tile skids
+column skid           per column, 2-entry buffer of beats whose slots carry their source tile, with a
+                      registered accept toward the column pack
+stream pack           per egress stream, up to 4 entries from the heads of its two column skids
+output buffer         per egress stream, 2-entry buffer whose head is the output register above the
+                      pins, with a registered accept toward the stream pack
+===================== ==================================================================================
+
+A block at the ingress pins in cycle *m* is in retime A in cycle *m* + 1 and at the tile pins in cycle
+*m* + 2. A credit leaving a tile in cycle *c* is at the ``ing_credit`` pin in cycle *c* + 2. An entry
+leaving a tile in cycle *n* is in its tile skid in cycle *n* + 1, in the column skid in cycle *n* + 2 and
+at the egress pins in cycle *n* + 3 at the earliest. Retime data banks are enabled by their incoming valid
+bit, and skid and pack registers by their load conditions.
+
+Packs
+~~~~~
+
+The same pack is used for the four columns and the two streams, with the width of the source tag as a
+parameter. Each input head beat has *n* entries (1 to 4) and an offset *o*, the number of its entries
+already taken, which leaves *r* = *n* − *o*. A pack acts only in a cycle in which its downstream accept
+register is high. It takes *t*\ :sub:`1` = min(4, *r*\ :sub:`1`) entries from the input that has
+priority (input 1) and then *t*\ :sub:`2` = min(4 − *t*\ :sub:`1`, *r*\ :sub:`2`) from the other
+(input 2). Output slot *j* is entry *o*\ :sub:`1` + *j* of input 1 for *j* below *t*\ :sub:`1`, and
+entry *o*\ :sub:`2` + *j* − *t*\ :sub:`1` of input 2 otherwise. The offsets advance, and a head whose
+offset reaches *n* pops. Priority alternates between the two inputs in each cycle in which the pack sends.
+Entries of one input keep their order, and the order between inputs is free.
+
+Taking whole tile beats would carry one group a cycle when each tile makes one group a block, while the
+throughput target needs four, so the packs fill beats from several tiles. Merging the two tiles of a
+column first keeps the widest horizontal cut of the spine at its centre. Each slot carries its source, and
+the output register turns it into ``egr_tile`` = 4 \* row + 2 \* stream + low column bit, which is the tile
+index *k* (row 1 is the north row).
+
+Skid sizes
+~~~~~~~~~~
+
+Every buffer on the egress path has a registered ready or accept, loaded with (count in the next cycle at
+most 1). The sender decides in cycle *t* from the count at the start of cycle *t*, without seeing whether
+the head leaves in that cycle. The buffer must therefore hold its head, which may not leave, plus the one
+beat that the registered ready has already admitted, which is 2 entries. With the receiver taking a beat
+in every cycle the count stays at 1 and the ready stays high, so the path runs at one beat a cycle with no
+bubble. At the tile egress and the top output ``egr_ready`` drives the head's hold directly, so no beat is
+in flight on that side. A register added on any of these ready paths puts one more beat in flight and
+needs one more entry.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Retime B feeds the tile's I0 flop to flop, and the tile skids and credit registers take tile outputs the
+same way. The top's tree is therefore balanced to the tile registers, with each tile clock pin given the
+tile's measured insertion delay, so that these paths across the tile edge meet hold at FF and SS. The
+tile's port budgets cover the skew that remains.
+
+Timing budgets
+--------------
+
+The port budgets below are those of the top. Each counts from the mean clock arrival at the port
+registers, which is also how the sign-off timing check measures them. The minimum delay is 0 at every
+port, so an input may change as early as that mean arrival and an output must not change before it.
+
+=============================== =============== ============== ==============
+Ports                           Direction       ``func``,      ``shift``
+                                                ``capture``
+=============================== =============== ============== ==============
+``ing_*``                       in and out      400 ps         4.0 ns
+``egr_*``                       in and out      500 ps         5.0 ns
+``rst_n``                       in              500 ps         5.0 ns
+``scan_en``, ``scan_in``,       in and out      400 ps         4.0 ns
+``scan_out``
+=============================== =============== ============== ==============
+
+Because the port registers sit behind the whole clock tree, a budget counted from the clock pin would
+lose the insertion delay from the ingress hold margin and the egress setup margin. Counting from the mean
+arrival asks the chip's clock tree to deliver the partner's clock at the same time as the block's port
+registers receive it, which is the clock pin's arrival plus the block's insertion delay. The flow reports
+that insertion delay for the routed block. To keep one reference valid for every port, the registers on
+port paths are held within 30 ps of their mean arrival at every corner.
+
+The ingress budget of 400 ps covers the partner's clock-to-output and its wiring up to the pin, since the
+scan engines abut the block. The block has the rest of the cycle for about 90 um of M7 from the pin to
+retime A. The egress budget of 500 ps leaves the sink, which is across the die, the other half of the
+cycle, and the output register sits directly above its pin. Every tile port is registered inside the tile
+and again in the spine next to it, except ``egr_ready``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+=============================== ========================================================================
+Target                          Value
+=============================== ========================================================================
+tile latency                    at most 18 cycles, port to port without contention
+throughput                      8 rows per cycle per tile and 64 at the top, in the sustained run
+SLVT share                      at most 28% of cells at each level, with LVT as the first choice
+tile utilization                52%
+channels between tiles          at most 12 um
+static IR drop                  3% per rail at 1.25 times the power of the peak workload
+=============================== ========================================================================
+
+Floorplan
+---------
+
+The die is about 2:1, with two rows of four tiles and a horizontal spine between them that holds the top's
+logic and routing. The south row is placed R0 and the north row MX, so both rows turn their port edge,
+which is the north edge in tile coordinates, toward the spine. Each tile is about 1.2:1, with its long
+edge on the spine. The channels between neighbouring tiles of a row are at most 12 um wide, and 4 um are
+planned. The first outline below is the estimate before synthesis, and it is replaced by the figure that
+the first synthesis gives.
+
+====================== ==============================
+Region                 Size (first outline)
+====================== ==============================
+die                    about 448 x 236 um (1.9:1)
+tile                   106 x 89 um, pitch 110 um
+south pin margin       4 um
+south row              89 um
+spine                  about 50 um
+north row              89 um
+north margin           4 um
+====================== ==============================
+
+Every wide port is on the south edge, on M7, in the scan engines' byte-lane order. From west to east there
+are 32 lane groups, and lane group *L* holds byte *L* of ingress streams 0 to 7
+(``ing_data[256s+8L+7:256s+8L]``, 64 pins) followed by byte *L* of egress streams 0 and 1 (16 pins). The
+sideband ports (``ing_valid``, ``ing_cfg``, ``ing_row_valid``, ``ing_credit``, ``egr_valid``,
+``egr_ready``, ``egr_slot_valid``, ``egr_kind`` and ``egr_tile``, 132 pins) form one group between lanes
+15 and 16, ordered by stream. The south edge carries 2,692 pins, one per 0.17 um, which is one in every 2.6
+M7 tracks. ``clk``, ``rst_n`` and the scan ports are on the west edge at the spine.
+
+Each ingress bus rises straight across the south row on M7 to retime A, and each egress bus comes down
+the same way from its output register. The interleaving spreads every stream over the whole edge, so the
+horizontal gather to each tile takes place in the spine between retime A and retime B. Over the south row
+M7 carries these buses, the top's M7 straps and the via stacks from M8.
+
+Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The tile's 544 ports lie on
+its spine edge, one per 0.19 um. Pin placement, tile placement and the power grid are scripts that find
+their objects by query.
+
+Power
+-----
+
+The tile grid has M1 and M2 rails under the cell rows and M5 and M6 straps, and the M6 straps are the
+tile's supply pins. The sort layers need the same M5 and M6 tracks, so the straps are sized from the
+tile's share of the drop and placed to leave the sort columns room. The top grid has M7 straps with vias
+down onto the tiles' M6 straps, M8 and M9 meshes, and bumps on a 50 um array over the whole die in a
+checkerboard of VDD and VSS. Each bump is a set of source points on the M9 straps of its net under a 16 um
+pad. Bumps over the tiles carry supply only. The bump map is a script.
+
+Static drop scales with current, so 3% at 1.25 times the power is 2.4% at the power of the peak workload.
+That 2.4% is split into 1.8% for the top, from the bumps to the vias on the tile straps, and 0.6% for the
+tile, from those vias to its cells. These are the limits that each level's own sign-off applies at the
+workload's power. The tile's own sign-off feeds its M6 pins along their whole length, which leaves out the
+drop along the straps between the top's feeds.
+
+The tile pitch of 110 um is not a multiple of the 50 um bump pitch, so the eight instances sit at eight
+different offsets to the bump array and to the top's M7 straps. A pitch of 100 um does not fit the tile
+and 150 um breaks the channel limit. The grid is therefore planned for every offset, and each instance is
+analysed alone. For each instance the tile's analysis is fed at that instance's actual M7-to-M6 via
+positions, so the drop along the M6 straps between two M7 feeds is counted, and the result is added to the
+top's drop at the same vias. The sum is held to 3% per rail at 1.25 times the power, and the report gives
+each instance with the workload that drives it.
+
+Main sizes and margins
+----------------------
+
+=============================== ============================ =============================================
+Size                            Value                        Derived in
+=============================== ============================ =============================================
+credits and ingress buffer      9 blocks                     credit loop, below
+egress departure register       8 entries                    one block's largest number of departures
+egress queue                    16 entries                   Egress (hold rule)
+egress output buffer            2 beats                      Skid sizes
+tile skid, column skid,         2 beats each                 Skid sizes
+output buffer of the top
+tile latency                    13 cycles                    Tile pipeline
+top latency, pins to pins       18 cycles                    retime 2, tile 13, egress merge 3
+minimum reset                   2 cycles tile, 3 top         Clocks, resets and modes
+piece sum and count             19 and 4 bits                Reduce
+=============================== ============================ =============================================
+
+Credit loop
+~~~~~~~~~~~
+
+The partner must register ``ing_credit`` before it uses a credit, so a credit returned in cycle *c* can
+be used by a block in cycle *c* + 2 at the earliest, and the slowest turnaround allowed is *c* + 3. The
+loop at the top is then 9 cycles long, and 9 credits sustain one block a cycle. With 8 credits a partner
+at the slowest turnaround would send 8 blocks in 9 cycles (56.9 rows per cycle in all).
+
+======================================================= ==========
+Step of the credit loop at the top                      Cycle
+======================================================= ==========
+block at the top pins                                   *m*
+retime A, retime B (block at the tile pins)             *m* + 2
+tile input register I0                                  *m* + 3
+read into S1, credit register loaded                    *m* + 4
+credit return registers, credit at the top pins         *m* + 6
+partner uses the credit (slowest turnaround)            *m* + 9
+======================================================= ==========
+
+At the tile alone the loop is 5 cycles, and the same 9 credits serve both levels. The ingress buffer has
+as many entries as there are credits, for the reason given under Ingress and credits.
+
+Egress storage
+~~~~~~~~~~~~~~
+
+E1 stores 8 entries in DEP and 16 in the queue. DEP holds the largest departure count of one block. The
+queue must take one block's 8 departures on top of the 8 that the hold threshold allows to remain after a
+cycle's load, which is 16. A queue of 12 with a threshold of 4 would hold on every block of more than 4
+departures, even in a stream that averages far below one group a block.
+
+Tile area
+~~~~~~~~~
+
+The tile area is the final cell area divided by 0.52, with an aspect of about 1.2:1. The first outline
+rests on 4,900 um\ :sup:`2` of final cells, which gives about 106 x 89 um. This is the estimate before
+synthesis, and the first synthesis replaces it. The registers dominate the count, and the stages above
+hold about 7,550 of them.
+
+=============================== ============
+Tile registers                  Bits
+=============================== ============
+I0 and the ingress buffer       2,680
+credit state                    5
+S1 to S6 and the key mask       1,610
+R1 to R3                        about 1,000
+open groups, order, limit       about 150
+DEP                             530
+E1 queue                        1,060
+E2                              530
+total                           about 7,550
+=============================== ============
+
+At 0.36 um\ :sup:`2` for a scan flop (SDFHx1) the registers take about 2,750 um\ :sup:`2`. The first
+outline was drawn for about 6,100 registers (2,200 um\ :sup:`2`). With the same allowance of about
+2,700 um\ :sup:`2` for the other cells, the tile would need about 5,450 um\ :sup:`2` of final cells, or
+about 112 x 94 um, and the die grows with the tile pitch. The figure from the first synthesis decides.
+
+Top registers
+~~~~~~~~~~~~~
+
+The top's data and reset registers come to about 11,750, before the control registers of the skids and
+packs.
+
+=============================== ============
+Top registers                   Bits
+=============================== ============
+retime A                        2,128
+retime B                        2,128
+credit return                   16
+tile skids                      4,224
+column skids                    2,144
+output buffers                  1,104
+reset pipeline                  11
+=============================== ============
+
+The top's own logic is therefore expected above its estimate of 15,000 cells, and closer to its ceiling
+of 30,000 once the packs, clock gates, spine repeaters and hold buffers are counted. The count at the
+first synthesis is recorded and the plan corrected from it. Nothing is added to reach a size or removed to
+meet one.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine height is the widest count of horizontal wires divided by the horizontal tracks per um of
+height and by the share of those tracks that long wires may take. M2, M4 and M6 run horizontally at
+pitches of 36, 48 and 64 nm, which gives 64 tracks per um of height. The widest cut is the centre of the die. There, every ingress stream sends the 128
+data bits of the far half of the edge toward its tile (1,024 wires), each egress stream sends half of its
+256 data bits to output registers in the other half (256 wires), and part of the sideband group that sits
+at the centre crosses too, about 1,300 to 1,450 wires in all. Merging each column first keeps every other
+cut below that. A spine of about 50 um gives 3,210 tracks, so the widest cut takes about 45% of them and
+leaves the rest for the spine's local wiring. The height is set again from the cut measured after the
+first placement.
