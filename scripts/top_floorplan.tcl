@@ -1,0 +1,106 @@
+source [file dirname [info script]]/top_setup.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design agg_top
+
+# scan swap
+# SDFH has the pins of DFFHQN plus SE and SI, so each flop is rebuilt under its own name; SE
+# joins scan_en and SI stays open until the top's chains are stitched after placement
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQN(x\d+_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> suffix]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFH$suffix] $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+}
+
+# tile outline from its abstract
+set tile_master [$db findMaster agg_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+
+# tile origins snap to 0.432 um in x (site 0.054 and M5 track 0.048) and to rows in y
+set snap_x 0.432
+set row_height 0.27
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# channels hold no rows, only the 2 um keep-out of each tile edge
+set channel_min 4.0
+set pitch [snap [expr {$tile_width + $channel_min}] $snap_x]
+set side_margin [snap 4.0 $snap_x]
+set pin_margin [snap 4.0 $row_height]
+set north_margin $pin_margin
+
+# 1356 horizontal wires at the widest cut over 29.9 usable tracks per um
+set spine_height [snap 45.3 $row_height]
+
+set die_width [expr {2 * $side_margin + 3 * $pitch + $tile_width}]
+set die_height [expr {$pin_margin + 2 * $tile_height + $spine_height + $north_margin}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# south row R0 with ports up, north row MX with ports down
+set south_y $pin_margin
+set north_y [expr {$pin_margin + $tile_height + $spine_height}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "agg_tile"} {
+    continue
+  }
+  regexp {u_tile(\d+)$} [$inst getName] -> index
+  set column [expr {$index % 4}]
+  set x [expr {$side_margin + $column * $pitch}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location "$x $south_y" -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location "$x $north_y" -orientation MX
+  }
+  $inst setPlacementStatus FIRM
+}
+
+puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, pitch %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height $tile_width $tile_height $pitch [expr {$pitch - $tile_width}] $spine_height]
+
+# rows only in the spine
+# a cell in the pin margin or a channel would pull the horizontal gather into a strip a few
+# um tall, so the margins keep only pins and straps
+set spine_bottom [expr {$south_y + $tile_height}]
+set spine_top $north_y
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($spine_bottom * $dbu) || [$box yMax] > round($spine_top * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 0.54
+
+# constants
+repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+
+# M7 supply straps, VDD and VSS alternating; the south pins use the tracks between them
+set m7_strap_width 0.544
+set m7_strap_pitch 10.24
+set m7_strap_offset 2.576
+
+source [file dirname [info script]]/top_pins.tcl
+source [file dirname [info script]]/top_pdn.tcl
+source [file dirname [info script]]/top_bumps.tcl
+
+write_db $::env(TOP_BUILD)/2_floorplan.odb

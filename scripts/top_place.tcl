@@ -1,0 +1,180 @@
+source [file dirname [info script]]/top_setup.tcl
+read_db $::env(TOP_BUILD)/2_floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the register behind a pin, through inverters and buffers
+proc register_of {iterm} {
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      return ""
+    }
+    if {[$master isSequential]} {
+      return $inst
+    }
+    set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set iterm $driver
+  }
+  return ""
+}
+
+proc register_after {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        return $inst
+      }
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      if {$output ne ""} {
+        set found [register_after [$output getNet]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# a register set near a point, on a row; legalised later
+proc put {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  $inst setLocation [expr {round(($x - $width / 2) * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# spine from the tiles
+set spine_bottom 1e9
+set spine_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "agg_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set spine_bottom [expr {min($spine_bottom, [$box yMax] / double($dbu))}]
+  } else {
+    set spine_top [expr {max($spine_top, [$box yMin] / double($dbu))}]
+  }
+}
+
+# pin registers: retime A above each ingress pin and the output register above each egress
+# pin go in a band at the foot of the spine straight above their pins. Left to the placer
+# they slide along the gather toward the tiles, and the horizontal wires then start at the
+# pins instead of in the spine. Region fences stopped the placer with GPL-0304, so these
+# registers are set by script and held while the rest is placed.
+set pin_band 4.32
+set lanes {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(ing_data|egr_data)\[(\d+)\]$} $name -> bus bit]} {
+    set lane sideband
+  } else {
+    set lane [expr {($bit % 256) / 8}]
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set register [register_after [$bterm getNet]]
+  } else {
+    set register [register_of [[$bterm getNet] getFirstOutput]]
+  }
+  if {$register eq "" || [[$bterm getNet] getName] in {clk rst_n scan_en}} {
+    continue
+  }
+  set x [expr {[lindex [$bterm getFirstPinLocation] 1] / double($dbu)}]
+  dict lappend lanes $lane [list $register $x]
+}
+set row_height 0.27
+set pin_rows [expr {int($pin_band / $row_height)}]
+set placed {}
+dict for {lane members} $lanes {
+  set index 0
+  foreach member [lsort -real -index 1 $members] {
+    lassign $member register x
+    if {$register in $placed} {
+      continue
+    }
+    put $register $x [expr {$spine_bottom + $row_height * (2 + $index % ($pin_rows - 2))}]
+    lappend placed $register
+    incr index
+  }
+}
+puts "placed [llength $placed] pin registers under their pins"
+
+# retime B and the skid ready register at the port edge of their tile, so that the path into
+# the tile is a short wire
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "agg_tile"} {
+    continue
+  }
+  set index 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {![regexp {^(ing_|egr_ready)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set register [register_of [[$iterm getNet] getFirstOutput]]
+    if {$register eq "" || $register in $placed} {
+      continue
+    }
+    set x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
+    set row [expr {2 + $index % 4}]
+    if {[$inst getOrient] eq "R0"} {
+      set y [expr {$spine_bottom + $pin_band + $row * $row_height}]
+    } else {
+      set y [expr {$spine_top - ($row + 1) * $row_height}]
+    }
+    put $register $x $y
+    lappend placed $register
+    incr index
+  }
+  puts "placed $index registers at the port edge of [$inst getName]"
+}
+
+# port buffers, then global placement of the spine
+buffer_ports -inputs -outputs
+global_placement -density 0.6 -timing_driven -routability_driven -pad_left 0 -pad_right 0
+foreach register $placed {
+  $register setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# electrical repair and legalisation
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+write_db $::env(TOP_BUILD)/3_place.odb
+
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
