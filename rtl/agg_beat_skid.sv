@@ -1,5 +1,6 @@
 module agg_beat_skid #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit IDLE_ZERO = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -14,10 +15,10 @@ module agg_beat_skid #(
 
   logic             tail_valid;
   logic [WIDTH-1:0] tail_data;
+  logic [WIDTH-1:0] head_stored;
+  logic [WIDTH-1:0] tail_stored;
   logic             head_valid_next;
   logic             tail_valid_next;
-  logic             load_tail;
-  logic             load_write;
   logic [WIDTH-1:0] head_data_next;
   logic             head_enable;
   logic             tail_enable;
@@ -41,12 +42,22 @@ module agg_beat_skid #(
     end
   end
 
+  // The scan flop has only an inverted output, so a bank stored inverted
+  // drives its loads without an inverter per bit. The head is stored inverted
+  // in every skid, the tail only behind a pack, whose select tree gives either
+  // polarity at no cost.
+
   // head bank
-  // The head loads zero when it empties, so an output buffer drives zero
-  // while it holds no beat. The pop only opens the clock gate.
-  assign load_tail = tail_valid & ~reset;
-  assign load_write = write & ~tail_valid & ~reset;
-  assign head_data_next = ({WIDTH{load_tail}} & tail_data) | ({WIDTH{load_write}} & write_data);
+  // With IDLE_ZERO the writer drives zero in every cycle without a write, and
+  // a write never meets a full tail, so the head mux is an OR that synthesis
+  // folds into the writer's select tree. The head then loads zero when it
+  // empties, which keeps idle output pins at zero.
+  if (IDLE_ZERO) begin : gen_or_head
+    assign head_data_next = write_data | ({WIDTH{tail_valid & ~reset}} & tail_data);
+  end else begin : gen_mux_head
+    assign head_data_next = tail_valid ? tail_data : write_data;
+  end
+
   assign head_enable = pop | (write & ~head_valid) | reset;
 
   agg_clock_gate u_head_gate (
@@ -57,8 +68,10 @@ module agg_beat_skid #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= head_data_next;
+    head_stored <= ~head_data_next;
   end
+
+  assign head_data = ~head_stored;
 
   // tail bank
   assign tail_enable = (write & head_valid & ~pop) | reset;
@@ -70,13 +83,26 @@ module agg_beat_skid #(
     .gated_clk   (tail_clk)
   );
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= write_data;
+  if (IDLE_ZERO) begin : gen_inverted_tail
+    always_ff @(posedge tail_clk) begin
+      tail_stored <= ~write_data;
+    end
+
+    assign tail_data = ~tail_stored;
+  end else begin : gen_tail
+    always_ff @(posedge tail_clk) begin
+      tail_stored <= write_data;
+    end
+
+    assign tail_data = tail_stored;
   end
 
   // invariants
   write_not_full: assert property (@(posedge clk) disable iff (reset) !(write && tail_valid));
   pop_not_empty: assert property (@(posedge clk) disable iff (reset) !(pop && !head_valid));
   tail_behind_head: assert property (@(posedge clk) disable iff (reset) !(tail_valid && !head_valid));
+  if (IDLE_ZERO) begin : gen_idle_check
+    idle_write_zero: assert property (@(posedge clk) write || write_data == '0);
+  end
 
 endmodule

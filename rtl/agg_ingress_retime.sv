@@ -1,6 +1,8 @@
 module agg_ingress_retime
   import agg_pkg::*;
-(
+#(
+  parameter bit STORE_INVERTED = 1'b0
+) (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
@@ -16,6 +18,8 @@ module agg_ingress_retime
 
   logic block_enable;
   logic block_clk;
+  logic [BLOCK_WIDTH+ROWS:0] block_in;
+  logic [BLOCK_WIDTH+ROWS:0] block_stored;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -35,10 +39,14 @@ module agg_ingress_retime
     .gated_clk   (block_clk)
   );
 
+  // the kit's flops have only an inverted output, so one stage of a pair stores the block
+  // inverted and neither needs an inverter per bit
+  assign block_in = STORE_INVERTED ? ~{in_cfg, in_row_valid, in_data} : {in_cfg, in_row_valid, in_data};
+
   always_ff @(posedge block_clk) begin
-    out_cfg <= in_cfg;
-    out_row_valid <= in_row_valid;
-    out_data <= in_data;
+    block_stored <= block_in;
   end
+
+  assign {out_cfg, out_row_valid, out_data} = STORE_INVERTED ? ~block_stored : block_stored;
 
 endmodule

@@ -22,9 +22,12 @@ module agg_top
   localparam int STREAMS = 2;
   localparam int COLUMNS = TILES / 2;
   localparam int TILE_INDEX_WIDTH = 3;
-  localparam int TILE_BEAT_WIDTH = 2 * SLOTS + BEAT_WIDTH;
-  localparam int COLUMN_BEAT_WIDTH = 3 * SLOTS + BEAT_WIDTH;
-  localparam int OUTPUT_BEAT_WIDTH = (2 + TILE_INDEX_WIDTH) * SLOTS + BEAT_WIDTH;
+  localparam int BEAT_COUNT_WIDTH = $clog2(SLOTS + 1);
+  localparam int TILE_RECORD_WIDTH = 1 + ENTRY_WIDTH;
+  localparam int COLUMN_RECORD_WIDTH = 2 + ENTRY_WIDTH;
+  localparam int TILE_BEAT_WIDTH = BEAT_COUNT_WIDTH + SLOTS * TILE_RECORD_WIDTH;
+  localparam int COLUMN_BEAT_WIDTH = BEAT_COUNT_WIDTH + SLOTS * COLUMN_RECORD_WIDTH;
+  localparam int OUTPUT_BEAT_WIDTH = 2 * SLOTS + SLOTS * COLUMN_RECORD_WIDTH;
 
   logic [TILES-1:0]                  tile_rst_n;
   logic [TILES-1:0]                  tile_reset;
@@ -46,35 +49,35 @@ module agg_top
   logic [TILES-1:0][SLOTS-1:0]       tile_egr_kind;
   logic [TILES-1:0][BEAT_WIDTH-1:0]  tile_egr_data;
 
-  logic [TILES-1:0]                  tile_write;
-  logic [TILES-1:0]                  tile_head_valid;
-  logic [TILES-1:0][SLOTS-1:0]       tile_head_slot_valid;
-  logic [TILES-1:0][SLOTS-1:0]       tile_head_kind;
-  logic [TILES-1:0][BEAT_WIDTH-1:0]  tile_head_data;
-  logic [TILES-1:0]                  tile_pop;
+  logic [TILES-1:0]                                    tile_write;
+  logic [TILES-1:0][BEAT_COUNT_WIDTH-1:0]              tile_count;
+  logic [TILES-1:0][SLOTS-1:0][TILE_RECORD_WIDTH-1:0]  tile_record;
+  logic [TILES-1:0]                                    tile_head_valid;
+  logic [TILES-1:0][BEAT_COUNT_WIDTH-1:0]              tile_head_count;
+  logic [TILES-1:0][SLOTS-1:0][TILE_RECORD_WIDTH-1:0]  tile_head_record;
+  logic [TILES-1:0]                                    tile_pop;
 
-  logic [COLUMNS-1:0]                 column_write;
-  logic [COLUMNS-1:0]                 column_ready;
-  logic [COLUMNS-1:0][SLOTS-1:0]      column_slot_valid;
-  logic [COLUMNS-1:0][SLOTS-1:0]      column_kind;
-  logic [COLUMNS-1:0][SLOTS-1:0]      column_row;
-  logic [COLUMNS-1:0][BEAT_WIDTH-1:0] column_data;
-  logic [COLUMNS-1:0]                 column_head_valid;
-  logic [COLUMNS-1:0][SLOTS-1:0]      column_head_slot_valid;
-  logic [COLUMNS-1:0][SLOTS-1:0]      column_head_kind;
-  logic [COLUMNS-1:0][SLOTS-1:0]      column_head_row;
-  logic [COLUMNS-1:0][BEAT_WIDTH-1:0] column_head_data;
-  logic [COLUMNS-1:0]                 column_pop;
+  logic [COLUMNS-1:0]                                  column_write;
+  logic [COLUMNS-1:0]                                  column_ready;
+  logic [COLUMNS-1:0][BEAT_COUNT_WIDTH-1:0]            column_count;
+  logic [COLUMNS-1:0][SLOTS-1:0]                       column_row;
+  logic [COLUMNS-1:0][SLOTS-1:0][TILE_RECORD_WIDTH-1:0] column_tile_record;
+  logic [COLUMNS-1:0][SLOTS-1:0][COLUMN_RECORD_WIDTH-1:0] column_record;
+  logic [COLUMNS-1:0]                                  column_head_valid;
+  logic [COLUMNS-1:0][BEAT_COUNT_WIDTH-1:0]            column_head_count;
+  logic [COLUMNS-1:0][SLOTS-1:0][COLUMN_RECORD_WIDTH-1:0] column_head_record;
+  logic [COLUMNS-1:0]                                  column_pop;
 
-  logic [STREAMS-1:0][1:0][SLOTS-1:0][1:0]              stream_source;
-  logic [STREAMS-1:0]                                   stream_write;
-  logic [STREAMS-1:0]                                   stream_ready;
-  logic [STREAMS-1:0][SLOTS-1:0]                        stream_slot_valid;
-  logic [STREAMS-1:0][SLOTS-1:0]                        stream_kind;
-  logic [STREAMS-1:0][SLOTS-1:0][1:0]                   stream_tag;
-  logic [STREAMS-1:0][BEAT_WIDTH-1:0]                   stream_data;
-  logic [STREAMS-1:0][SLOTS-1:0][TILE_INDEX_WIDTH-1:0]  stream_tile;
-  logic [STREAMS-1:0]                                   output_pop;
+  logic [STREAMS-1:0]                                  stream_write;
+  logic [STREAMS-1:0]                                  stream_ready;
+  logic [STREAMS-1:0][BEAT_COUNT_WIDTH-1:0]            stream_count;
+  logic [STREAMS-1:0][SLOTS-1:0]                       stream_slot_valid;
+  logic [STREAMS-1:0][SLOTS-1:0]                       stream_column;
+  logic [STREAMS-1:0][SLOTS-1:0][COLUMN_RECORD_WIDTH-1:0] stream_record;
+  logic [STREAMS-1:0]                                  output_pop;
+  logic [STREAMS-1:0][SLOTS-1:0]                       output_slot_valid;
+  logic [STREAMS-1:0][SLOTS-1:0]                       output_column;
+  logic [STREAMS-1:0][SLOTS-1:0][COLUMN_RECORD_WIDTH-1:0] output_record;
 
   logic unused_scan_in;
 
@@ -106,7 +109,9 @@ module agg_top
       .out_data      (retime_data[k])
     );
 
-    agg_ingress_retime u_retime_tile (
+    agg_ingress_retime #(
+      .STORE_INVERTED(1'b1)
+    ) u_retime_tile (
       .clk           (clk),
       .reset         (tile_reset[k]),
       .scan_en       (scan_en),
@@ -127,6 +132,25 @@ module agg_top
       .credit_out (ing_credit[k])
     );
 
+    // entry count of the beat, so the pack needs no popcount
+    always_comb begin
+      if (tile_egr_slot_valid[k][3]) begin
+        tile_count[k] = BEAT_COUNT_WIDTH'(4);
+      end else if (tile_egr_slot_valid[k][2]) begin
+        tile_count[k] = BEAT_COUNT_WIDTH'(3);
+      end else if (tile_egr_slot_valid[k][1]) begin
+        tile_count[k] = BEAT_COUNT_WIDTH'(2);
+      end else begin
+        tile_count[k] = BEAT_COUNT_WIDTH'(1);
+      end
+    end
+
+    always_comb begin
+      for (int j = 0; j < SLOTS; j++) begin
+        tile_record[k][j] = {tile_egr_kind[k][j], tile_egr_data[k][ENTRY_WIDTH*j +: ENTRY_WIDTH]};
+      end
+    end
+
     assign tile_write[k] = tile_egr_valid[k] & tile_egr_ready[k];
 
     agg_beat_skid #(
@@ -136,103 +160,105 @@ module agg_top
       .reset      (tile_reset[k]),
       .scan_en    (scan_en),
       .write      (tile_write[k]),
-      .write_data ({tile_egr_slot_valid[k], tile_egr_kind[k], tile_egr_data[k]}),
+      .write_data ({tile_count[k], tile_record[k]}),
       .ready      (tile_egr_ready[k]),
       .head_valid (tile_head_valid[k]),
-      .head_data  ({tile_head_slot_valid[k], tile_head_kind[k], tile_head_data[k]}),
+      .head_data  ({tile_head_count[k], tile_head_record[k]}),
       .pop        (tile_pop[k])
     );
   end
 
-  // per column: merge of south tile c and north tile c + 4
+  // per column: merge of south tile c and north tile c + 4, the source is the row
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
     agg_pack #(
-      .TAG_WIDTH (1)
+      .RECORD_WIDTH (TILE_RECORD_WIDTH)
     ) u_column_pack (
-      .clk            (clk),
-      .reset          (stream_reset[c / 2]),
-      .scan_en        (scan_en),
-      .in_valid       ({tile_head_valid[c + COLUMNS], tile_head_valid[c]}),
-      .in_slot_valid  ({tile_head_slot_valid[c + COLUMNS], tile_head_slot_valid[c]}),
-      .in_kind        ({tile_head_kind[c + COLUMNS], tile_head_kind[c]}),
-      .in_tag         ({{SLOTS{1'b1}}, {SLOTS{1'b0}}}),
-      .in_data        ({tile_head_data[c + COLUMNS], tile_head_data[c]}),
-      .in_pop         ({tile_pop[c + COLUMNS], tile_pop[c]}),
-      .accept         (column_ready[c]),
-      .out_valid      (column_write[c]),
-      .out_slot_valid (column_slot_valid[c]),
-      .out_kind       (column_kind[c]),
-      .out_tag        (column_row[c]),
-      .out_data       (column_data[c])
+      .clk        (clk),
+      .reset      (stream_reset[c / 2]),
+      .in_valid   ({tile_head_valid[c + COLUMNS], tile_head_valid[c]}),
+      .in_count   ({tile_head_count[c + COLUMNS], tile_head_count[c]}),
+      .in_record  ({tile_head_record[c + COLUMNS], tile_head_record[c]}),
+      .in_pop     ({tile_pop[c + COLUMNS], tile_pop[c]}),
+      .accept     (column_ready[c]),
+      .out_valid  (column_write[c]),
+      .out_count  (column_count[c]),
+      .out_source (column_row[c]),
+      .out_record (column_tile_record[c])
     );
 
+    always_comb begin
+      for (int j = 0; j < SLOTS; j++) begin
+        column_record[c][j] = {column_row[c][j], column_tile_record[c][j]};
+      end
+    end
+
     agg_beat_skid #(
-      .WIDTH (COLUMN_BEAT_WIDTH)
+      .WIDTH     (COLUMN_BEAT_WIDTH),
+      .IDLE_ZERO (1'b1)
     ) u_column_skid (
       .clk        (clk),
       .reset      (stream_reset[c / 2]),
       .scan_en    (scan_en),
       .write      (column_write[c]),
-      .write_data ({column_row[c], column_slot_valid[c], column_kind[c], column_data[c]}),
+      .write_data ({column_count[c], column_record[c]}),
       .ready      (column_ready[c]),
       .head_valid (column_head_valid[c]),
-      .head_data  ({column_head_row[c], column_head_slot_valid[c], column_head_kind[c], column_head_data[c]}),
+      .head_data  ({column_head_count[c], column_head_record[c]}),
       .pop        (column_pop[c])
     );
   end
 
   // per egress stream: merge of columns 2e and 2e + 1, output buffer at the pins
   for (genvar e = 0; e < STREAMS; e++) begin : gen_stream
-    always_comb begin
-      for (int i = 0; i < 2; i++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          stream_source[e][i][j] = {column_head_row[2*e + i][j], 1'(i)};
-        end
-      end
-    end
-
     agg_pack #(
-      .TAG_WIDTH (2)
+      .RECORD_WIDTH (COLUMN_RECORD_WIDTH)
     ) u_stream_pack (
-      .clk            (clk),
-      .reset          (stream_reset[e]),
-      .scan_en        (scan_en),
-      .in_valid       (column_head_valid[2*e +: 2]),
-      .in_slot_valid  (column_head_slot_valid[2*e +: 2]),
-      .in_kind        (column_head_kind[2*e +: 2]),
-      .in_tag         (stream_source[e]),
-      .in_data        (column_head_data[2*e +: 2]),
-      .in_pop         (column_pop[2*e +: 2]),
-      .accept         (stream_ready[e]),
-      .out_valid      (stream_write[e]),
-      .out_slot_valid (stream_slot_valid[e]),
-      .out_kind       (stream_kind[e]),
-      .out_tag        (stream_tag[e]),
-      .out_data       (stream_data[e])
+      .clk        (clk),
+      .reset      (stream_reset[e]),
+      .in_valid   (column_head_valid[2*e +: 2]),
+      .in_count   (column_head_count[2*e +: 2]),
+      .in_record  (column_head_record[2*e +: 2]),
+      .in_pop     (column_pop[2*e +: 2]),
+      .accept     (stream_ready[e]),
+      .out_valid  (stream_write[e]),
+      .out_count  (stream_count[e]),
+      .out_source (stream_column[e]),
+      .out_record (stream_record[e])
     );
 
-    // tile index {row, stream, column low}, zero in empty slots
     always_comb begin
       for (int j = 0; j < SLOTS; j++) begin
-        stream_tile[e][j] = {stream_tag[e][j][1], 1'(e) & stream_slot_valid[e][j], stream_tag[e][j][0]};
+        stream_slot_valid[e][j] = stream_count[e] > BEAT_COUNT_WIDTH'(j);
       end
     end
 
     assign output_pop[e] = egr_valid[e] & egr_ready[e];
 
     agg_beat_skid #(
-      .WIDTH (OUTPUT_BEAT_WIDTH)
+      .WIDTH     (OUTPUT_BEAT_WIDTH),
+      .IDLE_ZERO (1'b1)
     ) u_output_buffer (
       .clk        (clk),
       .reset      (stream_reset[e]),
       .scan_en    (scan_en),
       .write      (stream_write[e]),
-      .write_data ({stream_tile[e], stream_slot_valid[e], stream_kind[e], stream_data[e]}),
+      .write_data ({stream_slot_valid[e], stream_column[e], stream_record[e]}),
       .ready      (stream_ready[e]),
       .head_valid (egr_valid[e]),
-      .head_data  ({egr_tile[TILE_INDEX_WIDTH*SLOTS*e +: TILE_INDEX_WIDTH*SLOTS], egr_slot_valid[SLOTS*e +: SLOTS], egr_kind[SLOTS*e +: SLOTS], egr_data[BEAT_WIDTH*e +: BEAT_WIDTH]}),
+      .head_data  ({output_slot_valid[e], output_column[e], output_record[e]}),
       .pop        (output_pop[e])
     );
+
+    // pins, tile index {row, stream, column low}, zero in empty slots
+    assign egr_slot_valid[SLOTS*e +: SLOTS] = output_slot_valid[e];
+
+    always_comb begin
+      for (int j = 0; j < SLOTS; j++) begin
+        egr_tile[TILE_INDEX_WIDTH*(SLOTS*e + j) +: TILE_INDEX_WIDTH] = {output_record[e][j][ENTRY_WIDTH + 1], 1'(e) & output_slot_valid[e][j], output_column[e][j]};
+        egr_kind[SLOTS*e + j] = output_record[e][j][ENTRY_WIDTH];
+        egr_data[BEAT_WIDTH*e + ENTRY_WIDTH*j +: ENTRY_WIDTH] = output_record[e][j][ENTRY_WIDTH-1:0];
+      end
+    end
   end
 
   // tiles
