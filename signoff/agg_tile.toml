@@ -1,0 +1,50 @@
+include = "signoff/agg_tile.limits.toml"
+design = "designs/agg_tile.json"
+patience = 3
+
+[files]
+synth = "build/agg_tile/synth.v"
+odb = "build/agg_tile/final.odb"
+gds = "build/agg_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/agg_tile.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agg_tile.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/agg_tile.sdc"]
+vars = { SDC_MODE = "capture" }
+
+# tile port budgets, half a period on each side of the edge
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [-0.02, 0.5]
+output_ns = [-0.02, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.02, 5.0]
+output_ns = [-0.02, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the four chains stitched after placement"
+
+[power]
+mode = "func"
+workload = "test=workload,seed=1"
