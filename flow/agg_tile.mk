@@ -1,0 +1,45 @@
+# synthesis
+export DESIGN_NAME = agg_tile
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/agg_pkg.sv $(filter-out %/agg_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/agg_tile.sdc
+export SDC_MODE = flow
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# the stock adder map ripples the carry's 32-bit adds through FAx1 and HAxp5 and left the
+# placed tile 200 ps short; without it and without the generic pre-mapping, ABC keeps the
+# RTL's prefix adders and the tile placed with 83 ps to spare
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# the platform's list plus DFFHQx4, which has no scan twin; make's command line carries it
+# because the platform sets the list outright
+LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# floorplan
+export TILE_UTILIZATION = 0.52
+export TILE_ASPECT = 1.2
+export TILE_MARGIN = 1.08
+export PIN_LAYER = M5
+
+# every port is on the north edge, which faces the spine. Ingress takes the west half in row
+# order and egress the east half in slot order, so that the egress buses of the two tiles of a
+# column face each other across the spine where the column merge sits. Clock, reset and scan
+# sit in the middle, between the ingress control and the egress handshake.
+export PIN_ORDER = ing_data ing_row_valid ing_valid ing_cfg ing_credit \
+  clk rst_n scan_en scan_in scan_out \
+  egr_ready egr_valid egr_slot_valid egr_kind egr_data
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# power grid
+# at the placed tile's estimated power (28 mW at TT, activity 0.3) straps every 10.8 um
+# dropped 2.5 mV on half the rails and 6.3 mV on the worst 1%, over the 4.2 mV share;
+# every 5.4 um they drop 0.5 and 1.5 mV
+export STRAP_PITCH = 5.4
+
+# placement
+export PLACE_DENSITY = 0.60
