@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow or of a synthesis trial. Slacks are at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks before the tree. The
+commit is the one whose sources the run used; a run made from a working tree names the commit
+that first holds the same sources and says so in its record.
+
+================================ ============ ============ ========== ============ ========== ========= ===== ================
+Run                              Commit       Stage        WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC   Area (um2)
+================================ ============ ============ ========== ============ ========== ========= ===== ================
+tile-place-1 (stock adder map)   see record   placement    -200.8     -57,902      -11.3      not run   -     5,412 (synth)
+tile-place-2                     see record   placement    +83.3      0            -11.4      not run   -     6,104
+top-place-1 (partial packs)      see record   placement    -1,957     -5.41e6      +41.6      not run   -     6,958 (own)
+================================ ============ ============ ========== ============ ========== ========= ===== ================
+
+Records
+-------
+
+=================================== ==========================================================
+Record                              What it decided
+=================================== ==========================================================
+``tile-adder-map.rst``              synthesis without the platform's adder map and ABC pass
+``top-pack-rework.rst``             whole-beat packing in the top's egress merge
+``open-groups-sizing.rst``          ``OPEN_GROUPS`` kept at 2
+``tile-bench-burst.rst``            the hold rule as the specification now states it
+=================================== ==========================================================
