@@ -38,15 +38,23 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
-# channels hold no rows, only the 2 um keep-out of each tile edge
-set channel_min 4.0
-set pitch [snap [expr {$tile_width + $channel_min}] $snap_x]
+# The pitch is two and a half bump pitches, so that tiles two columns apart sit at nearly the
+# same offset to the bump array and each row meets it at two offsets instead of four. The
+# channels hold no rows, only the 2 um keep-out of each tile edge.
+set bump_pitch 50.0
+set pitch [snap [expr {2.5 * $bump_pitch}] $snap_x]
+set channel [expr {$pitch - $tile_width}]
+if {$channel < 4.0 || $channel > 12.0} {
+  error [format "channel %.3f um is outside 4 to 12 um" $channel]
+}
 set side_margin [snap 4.0 $snap_x]
 set pin_margin [snap 4.0 $row_height]
 set north_margin $pin_margin
 
-# 1356 horizontal wires at the widest cut over 29.9 usable tracks per um
-set spine_height [snap 45.3 $row_height]
+# The widest cut lies at the west end of column 1's egress ports, where the flat part of the
+# ingress gather (1,061 wires) meets a column beat on its way to the stream pack (267) and the
+# output spread (278): 1,606 horizontal wires over 29.96 usable tracks per um.
+set spine_height [snap [expr {1606 / 29.96}] $row_height]
 
 set die_width [expr {2 * $side_margin + 3 * $pitch + $tile_width}]
 set die_height [expr {$pin_margin + 2 * $tile_height + $spine_height + $north_margin}]
@@ -103,4 +111,4 @@ source [file dirname [info script]]/top_pins.tcl
 source [file dirname [info script]]/top_pdn.tcl
 source [file dirname [info script]]/top_bumps.tcl
 
-write_db $::env(TOP_BUILD)/2_floorplan.odb
+write_db $::env(TOP_BUILD)/floorplan.odb

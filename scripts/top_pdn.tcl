@@ -3,8 +3,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# bump array, 50 um, centred on the die
-set bump_pitch 50.0
+# bump array, centred on the die
 set bump_columns [expr {int(round($die_width / $bump_pitch))}]
 set bump_rows [expr {int(round($die_height / $bump_pitch))}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]

@@ -1,9 +1,12 @@
 source [file dirname [info script]]/top_setup.tcl
-read_db $::env(TOP_BUILD)/2_floorplan.odb
+read_db $::env(TOP_BUILD)/floorplan.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+
+# the scan swap places SDFH flops, which the resizer may size within their family
+unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -156,25 +159,49 @@ foreach inst [$block getInsts] {
 
 # port buffers, then global placement of the spine
 buffer_ports -inputs -outputs
+
+# High-fanout nets are buffered by gain before placement. scan_en reaches all 11,800 scan
+# flops, and without this the placer's own repair rebuilds its Steiner tree after every buffer
+# it adds and stalls.
+repair_design -pre_placement -buffer_gain 4.0
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 0 -pad_right 0
 foreach register $placed {
   $register setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 
-# electrical repair and legalisation
+# electrical and timing repair at the slow corner, then legalisation
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-write_db $::env(TOP_BUILD)/3_place.odb
+write_db $::env(TOP_BUILD)/place.odb
 
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} \
+  -digits 1 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+
+# own cells and the spine's utilization
+source [file dirname [info script]]/top_cells.tcl
+puts [cell_summary $block]
+set spine_area [expr {($spine_top - $spine_bottom) * [ord::dbu_to_microns [[$block getDieArea] dx]]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+}
+puts [format "spine %.1f um2, cells and taps %.1f um2, utilization %.1f%%" $spine_area $cell_area \
+  [expr {100.0 * $cell_area / $spine_area}]]

@@ -1,0 +1,81 @@
+TOP_DIR := $(PROJECT_ROOT)/build/agg_top
+TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/agg_top/base
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/agg_tile/views
+
+# the platform's list plus DFFHQx4, which has no scan twin, and every RVT cell, which is
+# loaded only for the port drivers; make's command line carries it because the platform sets
+# the list outright
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# The top's flow runs in an environment of its own, because the shared Makefile exports the
+# tile's settings and the flow would read them (CORNERS with empty library lists, SYNTH_ARGS).
+top_orfs = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp $(1) $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/agg_top/config.mk \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  WORK_HOME=$(TOP_DIR)/orfs \
+  NUM_CORES=$(NUM_CORES) \
+  TILE_VIEWS=$(TILE_VIEWS) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# each own stage runs openroad in the flow's environment
+TOP_ENV = TOP_BUILD=$(TOP_DIR) \
+  TOP_SDC=$(PROJECT_ROOT)/constraints/agg_top.sdc \
+  TILE_LEF=$(TILE_VIEWS)/agg_tile.lef \
+  TILE_LIB=$(TILE_VIEWS)/agg_tile_SS.lib
+top_stage = $(call top_orfs,$(TOP_ENV) $(2)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# content stamps, as for the tile: a stage depends on its previous database and on a stamp
+# that is rewritten only when the hash of its input files and settings changes
+TOP_STAMPS = $(TOP_DIR)/stamps
+top_stamp = $(TOP_STAMPS)/$(1).hash
+
+$(TOP_STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(TOP_INPUTS_$*)); $(foreach name,$(TOP_SETTINGS_$*),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top $* inputs changed"; fi
+
+FORCE:
+
+# inputs and settings of each stage
+TOP_UNITS = agg_pkg agg_clock_gate agg_reset_pipe agg_ingress_retime agg_credit_return agg_beat_skid agg_pack agg_top
+TOP_INPUTS_synth = $(foreach unit,$(TOP_UNITS),rtl/$(unit).sv) constraints/agg_top.sdc \
+  flow/agg_top/config.mk $(TILE_VIEWS)/agg_tile_SS.lib scripts/top_synth_report.tcl scripts/top_cells.tcl
+TOP_SETTINGS_synth = TOP_DONT_USE
+TOP_INPUTS_floorplan = $(foreach step,setup floorplan pins pdn bumps,scripts/top_$(step).tcl) \
+  $(TILE_VIEWS)/agg_tile.lef $(TILE_VIEWS)/agg_tile_SS.lib
+TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
+  $(TILE_VIEWS)/agg_tile_SS.lib
+TOP_INPUTS_picture = scripts/top_picture.tcl
+
+.PHONY: FORCE top-synth top-floorplan top-place top-check top-picture top-early top-clean
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-place: $(TOP_DIR)/place.odb
+top-picture: $(TOP_DIR)/place.png
+
+$(TOP_DIR)/synth.v: $(call top_stamp,synth)
+	$(call top_orfs) clean_synth
+	$(call top_orfs) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	$(call top_stage,top_synth_report,TOP_NETLIST=$@)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(call top_stamp,floorplan)
+	$(call top_stage,top_floorplan,TOP_NETLIST=$<)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb $(call top_stamp,place)
+	$(call top_stage,top_place)
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(call top_stamp,picture)
+	$(call top_stage,top_picture)
+
+# the floorplan targets, held on the placed top or on the database given
+TOP_CHECK_DB ?= $(TOP_DIR)/place.odb
+top-check: $(TOP_CHECK_DB)
+	$(call top_stage,top_check,TOP_CHECK_DB=$<)
+
+# constraints, drivers, loads and exceptions on the netlist, before layout
+top-early: $(TOP_DIR)/synth.v
+	signoff run signoff/agg_top.toml --early $< --out build/signoff/agg_top_early
+
+top-clean:
+	rm -rf $(TOP_DIR)
