@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the project's targets before any design work, by working concrete cases
 through it step by step. Each fault below was shown with a failing case and fixed in the plan, and no
 target was eased. R1 to R12 come from the plan review and S1 to S4 from a second reading of the plan.
-Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top testbench
-(``tb/agg_top_tb.sv``), selected by ``+test=NAME``.
+W1 and W2 are open weaknesses of the design that the mutant runs show. Bench runs are runs of the tile
+testbench (``tb/agg_tile_tb.sv``) or the top testbench (``tb/agg_top_tb.sv``), selected by
+``+test=NAME``, and the figures given for them are those of the sign-off bench at commit 3167014. Flow
+runs are named as in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,8 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - Every piece is matched against the open groups as they stood at the start of the block. A miss
        takes a free group, else the least recently used group that no piece of the block hits, else
        leaves as a group of its own.
-     - tile bench ``workload`` (groups per block), top bench ``workload`` (64 rows per cycle with
-       ``OPEN_GROUPS`` + 1 keys in the mix)
+     - top bench ``workload`` (64.000 rows per cycle with ``OPEN_GROUPS`` + 1 keys in the mix), tile
+       bench ``workload`` (0.562 groups a block)
    * - R2
      - The stall also stopped the write side of the ingress buffer. Blocks sent on outstanding credits
        overwrote each other in I0, seven of eight were lost with their credits, and one credit was left
@@ -41,7 +43,7 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - A hold from E1's occupancy stops the buffer read side and S1 to C1, and E1 itself is never held.
        The storage and the hold rule were set again by S3.
      - tile bench ``burst`` (20 blocks of 8 new keys back to back, 160 groups, with ``egr_ready`` high,
-       toggling and pulsed)
+       toggling and pulsed), tile bench ``backpressure``
    * - R4
      - A set-key-mask packet between data blocks changed the mask at C1, but masking happens at S1, so the
        blocks behind the packet were masked with the old mask and formed old-mask groups after the flush.
@@ -66,7 +68,7 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
        its pin to every scan enable and gate test pin and never registered, and the chain ends connect
        straight to ``scan_in`` and ``scan_out``.
      - sign-off timing in shift mode at FF, scan shift simulation of every chain on the final netlist
-       (not run yet)
+       (not run yet, both need the routed top and sign-off timing)
    * - R7
      - With ``egr_ready`` registered inside the tile, a ready that dropped for one cycle let E2 load a new
        beat over one never taken, so a beat was lost, reordered or duplicated. With ready also registered
@@ -74,8 +76,8 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - high
      - ``egr_ready`` drives the E2 hold directly, and the top drives it from the registered ready of a
        2-entry skid per tile.
-     - tile bench ``backpressure`` (random ``egr_ready`` with one-cycle pulses, assertions on held beats
-       and on writes into a full buffer)
+     - tile bench and top bench ``backpressure`` (random ``egr_ready`` with one-cycle pulses, assertions
+       on held beats and on writes into a full buffer)
    * - R8
      - With the sink holding ``egr_ready`` low through reset, the stall kept the clock gates closed, so the
        synchronous reset never reached the buffer pointers, valid bits and open groups. After reset the
@@ -92,6 +94,7 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - The partner registers the credit. The credit count and buffer depth equal the whole loop with the
        slowest turnaround allowed, 9 blocks, and the top bench's partner uses that turnaround.
      - top bench ``workload`` with the partner that uses each credit three cycles after it returns
+       (64.000 rows per cycle)
    * - R10
      - Retime B feeds tile I0 flop to flop. With the tile's flops clocked 85 ps after the top's, as an
        unbalanced tree can leave them, hold at FF fails by about 80 ps on about 2,150 inputs, which would
@@ -99,27 +102,30 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - medium
      - The top's tree is balanced to the tile registers, with each tile clock pin given the tile's measured
        insertion delay. The tile's input budgets cover the remaining skew.
-     - flat timing script (boundary hold at FF and SS), top cell count after hold repair (not run yet)
+     - flat timing script (boundary hold at FF and SS), top cell count after hold repair (not run yet,
+       both need the routed top and sign-off timing)
    * - R11
      - The first outline (96 x 80 um at a 100 um pitch) allowed 3,994 um\ :sup:`2` of cells at 52%, while
        the stage table alone needed about 6,100 scan flops (2,200 um\ :sup:`2`), which left about
        0.09 um\ :sup:`2` for each other cell.
      - medium
-     - The outline is drawn from the register count, about 4,900 um\ :sup:`2` of final cells, a
-       106 x 89 um tile at a 110 um pitch and a die of about 448 x 236 um. The grid is planned for eight
-       bump offsets and analysed per instance.
-     - first synthesis (flop count and cell area), utilization and channel script on the first tile
-       floorplan (not run yet)
+     - The outline is sized from the synthesized cell area, not from an estimate. With 7,440 flops and
+       5,572 um\ :sup:`2` at synthesis the tile is 120.852 x 101.25 um at a 125.28 um pitch, and the die
+       505.332 x 264.330 um. The grid is analysed per instance at each bump offset.
+     - first synthesis and tile placement (run tile-place-2, 52% placed), top placement (run
+       top-place-2, 4.428 um channels). After the clock tree and repair the tile is at 55% (run
+       tile-grt-1), so the next floorplan is sized from the final area.
    * - R12
      - At the cut between tile columns 0 and 1, the ingress gather, a column pair of tile egress on its way
        to a merge in the middle of its half and the egress outputs came to about 1,450 wires, against the
        1,300 at the centre that had sized the spine.
      - medium
      - Tiles *k* and *k* + 4, which face each other across the spine, are merged first and then the two
-       columns of a stream, so the widest cut is at the centre again. The spine is sized from the widest
-       measured cut.
-     - crossing count at every column boundary and at the centre, global-route congestion of the spine
-       (not run yet)
+       columns of a stream. The spine is sized from the widest measured cut, wherever it lies.
+     - crossing count with the tile's placed port positions (centre 1,324 wires, boundary of columns 0
+       and 1 1,202, west end of column 1's egress ports 1,606). The centre was not the widest cut, and
+       the spine is 53.73 um from the widest. Top placement (run top-place-2). Global-route congestion
+       of the routed top not run yet.
    * - S1
      - With a count limit from 2 to 7, two pieces of one run were both matched against the same open
        group as it stood at the start of the block, so its rows were counted twice. With *L* = 5, an open
@@ -145,7 +151,8 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - An 8-entry departure register and a 16-entry queue, with a hold computed from registered occupancy
        that counts the known drain of the cycle. This one occupancy hold also covers back-pressure at E2.
      - tile bench ``workload`` (8-group blocks among folding blocks, ``rows_per_cycle`` exactly 8), tile
-       bench ``burst`` and ``backpressure``
+       bench ``burst`` (single 8-group blocks in folding traffic, 8.000 rows per cycle), tile bench
+       ``backpressure``
    * - S4
      - The IR budget was split at the tile pins, so the drop along a tile's M6 straps between the top's M7
        feeds fell in neither analysis.
@@ -153,8 +160,27 @@ Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top tes
      - The tile's analysis for each instance is fed at that instance's actual M7-to-M6 via positions and
        added to the top's drop, and the sum is held to 3% at 1.25 times the power.
      - per-instance IR report (not built yet)
+   * - W1
+     - The pop term of the top's output buffer includes ``egr_valid``, although a pop of an empty buffer
+       changes nothing. The mutant that holds ``egr_valid`` at 1 in that term therefore changes no output
+       and survives the top bench.
+     - low
+     - No fix. With the mutant the pop follows ``egr_ready`` alone, and the buffer's state and outputs
+       are the same in every cycle.
+     - top mutant run at commit 3167014 (survivor, open)
+   * - W2
+     - The clock-gate enable of a retime A bank saves clock power only. Data loaded in a cycle without a
+       block travels with its valid bit low, so the tile's I0 never takes it. The mutant that holds the
+       enable of one bank at 1 therefore changes no output and survives the top bench.
+     - low
+     - No fix. The gate is kept for the bank's clock power in cycles without a block.
+     - top mutant run at commit 3167014 (survivor, open)
 
-Two points were noted without being counted as faults. The top's own logic is likely to exceed its
-estimate of 15,000 cells, and its count at the first synthesis is recorded rather than padded or cut. The
-credit loop and the skid sizes have no slack beyond what the specification states, so any register added
-on either path needs its depth derived again.
+Two points were noted without being counted as faults. The top's own logic was expected to exceed its
+estimate of 15,000 cells. The first synthesis gives 26,658 cells and 11,763 flops (run top-synth-2), and
+the specification records that count in place of the estimate. The credit loop and the skid sizes have no
+slack beyond what the specification states, so any register added on either path needs its depth derived
+again.
+
+At commit 3167014 the tile bench kills every mutant and covers 100% of lines and branches. The top bench
+passes sign-off with the two survivors W1 and W2, both of which change no output.

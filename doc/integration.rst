@@ -9,11 +9,20 @@ the Interface document, and the structure of the block in the Specification.
 Outline and pins
 ----------------
 
-The outline is about 2:1. The estimate before synthesis is 448 x 236 um, and the figure of the hand-off
-LEF replaces it. Every wide port is on the south edge on M7, in byte-lane order with the eight ingress
-streams interleaved in each lane, and the sideband ports form one group between lanes 15 and 16, ordered
-by stream. ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are on the west edge. The block
-routes signals on M1 to M7 and uses M8 and M9 for power only, so no chip signal crosses it.
+The outline is 505.332 x 264.330 um (1.91:1), from the placed top of run top-place-2. The hand-off LEF,
+which is not built yet, gives the final figure and every pin position.
+
+=============== ======= ========= ===================================================================
+Edge            Layer   Pins      Order
+=============== ======= ========= ===================================================================
+south           M7      2,692     32 byte lanes from west to east, each with byte *L* of the eight
+                                  ingress streams and then of the two egress streams, and the
+                                  sideband ports in one group between lanes 15 and 16, by stream
+west            M6      83        ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
+                                  centred about 132 um above the south edge, two M6 tracks apart
+=============== ======= ========= ===================================================================
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power only, so no chip signal crosses it.
 
 Clocking
 --------
@@ -70,10 +79,14 @@ keeps its value, and ``egr_valid`` falls only after a transfer. Every egress out
 ``egr_valid`` is low and in an empty slot. ``egr_ready`` may change in any cycle. It drives the hold of
 the output register directly, so it is timed as an input with the egress budget.
 
-A beat carries one to four entries in slots 0 upward, and ``egr_tile`` names the tile of each. The entries
-of one tile keep their order, and the order between tiles is free. In the peak workload each stream
-carries about 2.4 entries a cycle against its 4 slots. A sink that holds ``egr_ready`` low fills the
-buffers back to the tiles, and the ingress credits then stop until it takes beats again.
+A beat carries one to four entries in slots 0 upward, and ``egr_tile`` names the tile of each. The
+entries of one tile keep their order, and the order between tiles is free. The merge never splits a tile
+beat, so an egress beat is made of whole tile beats whose entry counts add to 4 or less, and a stream
+carries 4 entries a cycle only when the tile beats fit together. With 3-entry beats from every tile it
+carries 3 entries a cycle, and with a uniform mix of 1 to 4 entries 3.45. In the peak workload each
+stream carries about 2.25 entries a cycle, from the 0.562 groups a block of the tile bench's workload
+run, and the top bench's workload run reads 64.000 rows per cycle. A sink that holds ``egr_ready`` low
+fills the buffers back to the tiles, and the ingress credits then stop until it takes beats again.
 
 Port budgets
 ------------
@@ -115,12 +128,13 @@ Port                Width Connection
 Power
 -----
 
-The supply comes in through a 50 um bump array over the whole outline, with VDD and VSS in a
-checkerboard. Each bump is a 16 um pad on the block's M9 straps, and bumps over the tiles carry supply
-only. The chip must connect every bump of the array, because the drop figures assume all of them. Supply
-is carried on M8 and M9.
+The supply comes in through a 50 um bump array of 10 columns by 5 rows over the whole outline, with VDD
+and VSS in a checkerboard. Each bump is a 16 um pad on the block's M9 straps, and bumps over the tiles
+carry supply only. The chip must connect every bump of the array, because the drop figures assume all of
+them. Supply is carried on M8 and M9.
 
-The static drop limit is 3% per rail at 1.25 times the power of the peak workload. The tile pitch does not
-match the bump pitch, so each of the eight tile instances sits at its own offset to the array. The IR
-figures are therefore reported for each instance, each with the top's drop and the tile's drop added and
-the driving workload named.
+The static drop limit is 3% per rail at 1.25 times the power of the peak workload. The tile pitch of
+125.28 um is not a multiple of the bump pitch, so the tiles meet the array at four different offsets,
+each shared by the two tiles of a column. The IR figures are reported for each of the eight instances,
+each with the top's drop and the tile's drop added and the driving workload named. That report is not
+built yet.

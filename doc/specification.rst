@@ -15,13 +15,19 @@ is defined in the Interface document, and this document describes the structure 
 Levels and names
 ----------------
 
-=========== ============= ======================= =================== ============
-Level       Module        Instances               Planned cells       Cell ceiling
-=========== ============= ======================= =================== ============
-tile        ``agg_tile``  ``u_tile0`` to          26,000              52,000
+=========== ============= ================ ================ ==================== ============
+Level       Module        Instances        Planned cells    Cells at synthesis   Cell ceiling
+=========== ============= ================ ================ ==================== ============
+tile        ``agg_tile``  ``u_tile0`` to   26,000           38,803               52,000
                           ``u_tile7``
-top         ``agg_top``   one                     15,000 own logic    30,000
-=========== ============= ======================= =================== ============
+top         ``agg_top``   one              15,000 own       26,658 own logic     30,000
+                                           logic
+=========== ============= ================ ================ ==================== ============
+
+The synthesis counts are those of runs tile-place-2 and top-synth-2. Both levels came out above their
+planned sizes, because the plan counted about 6,100 tile registers where the tile has 7,440, and the
+top's retime, skid and output registers alone are 11,763 flops. Tile area and Top registers give the
+figures in full.
 
 The tile is hardened once and placed eight times. Tile *k* serves ingress stream *k*. Tiles 0 to 3 form
 the south row from west to east and tiles 4 to 7 the north row, so column *c* holds tiles *c* and *c* + 4,
@@ -30,8 +36,9 @@ stream 1 carries columns 2 and 3 (tiles 2, 3, 6 and 7), so each stream gathers f
 
 The tile has one sizing parameter, ``OPEN_GROUPS``, the number of open groups. It is 2 in this design and
 the RTL is correct for any value from 1 to 4. It is set once in the tile RTL and never overridden at an
-instance. Throughput does not depend on it. The value is revisited after the first synthesis, to bring
-the tile nearest its planned size.
+instance. Throughput does not depend on it. The first synthesis kept it at 2. One open group would bring
+the tile nearer 26,000 cells, but a block that mixes two keys then leaves at least one group, so a peak
+workload with mixed keys could not fold under one group a block (record open-groups-sizing).
 
 The tile is built from the units below, one module each.
 
@@ -235,7 +242,8 @@ With E2 accepting in every cycle, the queue after each load is *B*\ :sub:`t` = m
 every *k* consecutive blocks leave at most 4\ *k* + 4 groups. A block of 8 groups that finds at most 4
 entries in the queue passes without a hold, and a stream that averages under one group a block drains the
 queue back to that level within a few cycles. A burst of such blocks, spread out in this way, costs no
-cycle. With two open groups, no block of the peak workload other than one of 8 new keys leaves more than
+cycle. The tile bench's burst run sends single 8-group blocks within folding traffic and reads 8.000 rows
+per cycle (record tile-bench-burst). With two open groups, no block of the peak workload other than one of 8 new keys leaves more than
 3 groups, so 8-group blocks with at least four other blocks between them never cause a hold, and the
 sustained run must show exactly 8 rows per cycle. Two 8-group blocks back to back hold the pipeline for
 one cycle, and three for two. Each cycle of hold delays one read and so one credit. At the top the credit
@@ -254,14 +262,15 @@ Unit                  Work
 reset pipeline        one register near the pin, then one per tile and one per egress stream
 ingress retime A      per stream, one register for each ingress bit (valid, cfg, 8 row valid bits, 256
                       data bits), in the spine directly above its pin
-ingress retime B      the same bits again, next to the port edge of the owning tile
+ingress retime B      the same bits again, stored inverted, next to the port edge of the owning tile
 credit return         per stream, two registers from the tile's ``ing_credit`` to the pin, mirroring A
                       and B
-tile skid             per tile, 2-entry buffer of tile beats, with a registered ``egr_ready`` to the tile
-column pack           per column, up to 4 entries from the head beats of the two tile skids
+tile skid             per tile, 2-entry buffer of tile beats and their entry counts, with a registered
+                      ``egr_ready`` to the tile
+column pack           per column, one or two whole head beats of the two tile skids, up to 4 entries
 column skid           per column, 2-entry buffer of beats whose slots carry their source tile, with a
                       registered accept toward the column pack
-stream pack           per egress stream, up to 4 entries from the heads of its two column skids
+stream pack           per egress stream, one or two whole head beats of its two column skids
 output buffer         per egress stream, 2-entry buffer whose head is the output register above the
                       pins, with a registered accept toward the stream pack
 ===================== ==================================================================================
@@ -270,26 +279,42 @@ A block at the ingress pins in cycle *m* is in retime A in cycle *m* + 1 and at 
 *m* + 2. A credit leaving a tile in cycle *c* is at the ``ing_credit`` pin in cycle *c* + 2. An entry
 leaving a tile in cycle *n* is in its tile skid in cycle *n* + 1, in the column skid in cycle *n* + 2 and
 at the egress pins in cycle *n* + 3 at the earliest. Retime data banks are enabled by their incoming valid
-bit, and skid and pack registers by their load conditions.
+bit, and skid and pack registers by their load conditions. The kit's flops have only an inverted output
+(QN), so retime B stores the block inverted, and neither stage of the pair needs an inverter per bit.
 
 Packs
 ~~~~~
 
 The same pack is used for the four columns and the two streams, with the width of the source tag as a
-parameter. Each input head beat has *n* entries (1 to 4) and an offset *o*, the number of its entries
-already taken, which leaves *r* = *n* − *o*. A pack acts only in a cycle in which its downstream accept
-register is high. It takes *t*\ :sub:`1` = min(4, *r*\ :sub:`1`) entries from the input that has
-priority (input 1) and then *t*\ :sub:`2` = min(4 − *t*\ :sub:`1`, *r*\ :sub:`2`) from the other
-(input 2). Output slot *j* is entry *o*\ :sub:`1` + *j* of input 1 for *j* below *t*\ :sub:`1`, and
-entry *o*\ :sub:`2` + *j* − *t*\ :sub:`1` of input 2 otherwise. The offsets advance, and a head whose
-offset reaches *n* pops. Priority alternates between the two inputs in each cycle in which the pack sends.
-Entries of one input keep their order, and the order between inputs is free.
+parameter. A pack never splits a beat. Each skid entry stores its beat's entry count (3 bits), written
+with the beat, so the pack decides from registered state alone: the head valid bits, the head counts, the
+downstream accept register and its own priority bit. A pack acts only in a cycle in which its downstream
+accept register is high.
 
-Taking whole tile beats would carry one group a cycle when each tile makes one group a block, while the
-throughput target needs four, so the packs fill beats from several tiles. Merging the two tiles of a
-column first keeps the widest horizontal cut of the spine at its centre. Each slot carries its source, and
-the output register turns it into ``egr_tile`` = 4 \* row + 2 \* stream + low column bit, which is the tile
-index *k* (row 1 is the north row).
+Each pack takes the priority input's whole head beat, and also the other input's whole head beat when the
+two entry counts add to 4 or less. If the priority input is empty, it takes the other input's beat alone.
+With *n*\ :sub:`1` the count of the first beat taken, output slot *j* carries slot *j* of the first beat
+for *j* below *n*\ :sub:`1` and slot *j* − *n*\ :sub:`1` of the second beat after that. Priority
+alternates between the two inputs in every cycle in which the pack sends. Entries of one input keep their
+order, and the order between inputs is free.
+
+Each slot carries its source, and the output register turns it into ``egr_tile``, the tile index *k* =
+4 \* row + 2 \* stream + low column bit (row 1 is the north row).
+
+Whole beats cost throughput only when two head beats do not fit in one. The table gives what a stream
+carries when its four tiles send a beat in every cycle (record top-pack-rework).
+
+================================================= ==========================
+Entries per tile beat                             Entries per stream a cycle
+================================================= ==========================
+1, 2 or 4 on every tile                           4.0
+uniform mix of 1 to 4                             3.45
+3 on every tile                                   3.0
+================================================= ==========================
+
+In the tile bench's workload run the peak workload leaves 0.562 groups a block, which is about 2.25
+entries a cycle per stream and below every figure of the table. The top bench's workload run reads
+64.000 rows per cycle. Both runs are those of the sign-off bench at commit 3167014.
 
 Skid sizes
 ~~~~~~~~~~
@@ -353,54 +378,115 @@ channels between tiles          at most 12 um
 static IR drop                  3% per rail at 1.25 times the power of the peak workload
 =============================== ========================================================================
 
+Timing results
+~~~~~~~~~~~~~~
+
+Neither level has been routed in detail or timed for sign-off yet. The figures below are setup and hold
+at SS with 5% on-chip variation and 30 ps setup uncertainty.
+
+=============== ========================================= ============ ========= ===========
+Run             Stage                                     WNS (ps)     TNS (ps)  Hold (ps)
+=============== ========================================= ============ ========= ===========
+tile-place-3    tile placed, ideal clock                  +90.0        0         -29.1
+tile-grt-1      tile after clock tree and global-route    +5.0         0         +2.2
+                repair
+top-place-2     top placed, tiles by their placed views   +3.0         0         +37.8
+=============== ========================================= ============ ========= ===========
+
+The top was timed with each tile represented by the timing view of its placed database, which leaves
+out the tile's clock path, still unbuffered at that stage. The worst path of the top runs from a tile's
+``scan_out`` to the west ``scan_out`` pins over 440 um of wire. The paths of the RTL have margin, with
++160 ps into the stream packs and +284 ps into the column packs.
+
 Floorplan
 ---------
 
 The die is about 2:1, with two rows of four tiles and a horizontal spine between them that holds the top's
 logic and routing. The south row is placed R0 and the north row MX, so both rows turn their port edge,
 which is the north edge in tile coordinates, toward the spine. Each tile is about 1.2:1, with its long
-edge on the spine. The channels between neighbouring tiles of a row are at most 12 um wide, and 4 um are
-planned. The first outline below is the estimate before synthesis, and it is replaced by the figure that
-the first synthesis gives.
+edge on the spine. The channels between neighbouring tiles of a row are at most 12 um wide. Cell rows
+exist only in the spine. The pin margin, the north margin and the channels hold pins, straps and the 2 um
+keep-out around each tile, because a cell there would pull the horizontal gather into a strip a few um
+tall. The outline below is that of the placed top (run top-place-2).
 
-====================== ==============================
-Region                 Size (first outline)
-====================== ==============================
-die                    about 448 x 236 um (1.9:1)
-tile                   106 x 89 um, pitch 110 um
-south pin margin       4 um
-south row              89 um
-spine                  about 50 um
-north row              89 um
-north margin           4 um
-====================== ==============================
+====================== ===========================================================
+Region                 Size
+====================== ===========================================================
+die                    505.332 x 264.330 um (1.91:1)
+tile                   120.852 x 101.25 um (1.194:1)
+tile pitch             125.28 um
+channels               4.428 um
+west and east margins  4.32 um
+south pin margin       4.05 um
+south row              101.25 um
+spine                  53.73 um (199 rows)
+north row              101.25 um
+north margin           4.05 um
+====================== ===========================================================
+
+The tile outline comes from Tile area. The tile pitch is 2.5 bump pitches, rounded up to the 0.432 um
+grid on which tile origins are placed, the common multiple of the 0.054 um site and the 0.048 um M5 track
+pitch. Tiles two columns apart therefore sit at nearly the same offset to the bump array, as Power shows.
+The spine height is derived under Spine height.
 
 Every wide port is on the south edge, on M7, in the scan engines' byte-lane order. From west to east there
 are 32 lane groups, and lane group *L* holds byte *L* of ingress streams 0 to 7
 (``ing_data[256s+8L+7:256s+8L]``, 64 pins) followed by byte *L* of egress streams 0 and 1 (16 pins). The
 sideband ports (``ing_valid``, ``ing_cfg``, ``ing_row_valid``, ``ing_credit``, ``egr_valid``,
 ``egr_ready``, ``egr_slot_valid``, ``egr_kind`` and ``egr_tile``, 132 pins) form one group between lanes
-15 and 16, ordered by stream. The south edge carries 2,692 pins, one per 0.17 um, which is one in every 2.6
-M7 tracks. ``clk``, ``rst_n`` and the scan ports are on the west edge at the spine.
+15 and 16, ordered by stream. The south edge carries 2,692 pins, spread evenly over the M7 tracks that
+the top's M7 straps leave free, about one per 0.19 um. ``clk``, ``rst_n``, ``scan_en`` and the 80 scan
+chain ends are 83 pins on M6 on the west edge, centred on the spine, two M6 tracks apart.
 
 Each ingress bus rises straight across the south row on M7 to retime A, and each egress bus comes down
 the same way from its output register. The interleaving spreads every stream over the whole edge, so the
 horizontal gather to each tile takes place in the spine between retime A and retime B. Over the south row
-M7 carries these buses, the top's M7 straps and the via stacks from M8.
+M7 carries these buses, the top's M7 straps and the via stacks from M8. The tile abstract blocks the
+tile's routing layers, so these buses must stay on M7 there. A global-route trial on the placed top of
+run top-place-2 routed the gather on the spine's horizontal layers, with 26 gcell overflows in the spine,
+but took parts of the ingress and egress pin nets on M3 and M5 over the south row. The routing of the top
+must keep those nets on M7 over the south row, and this is not done yet.
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The tile's 544 ports lie on
-its spine edge, one per 0.19 um. Pin placement, tile placement and the power grid are scripts that find
-their objects by query.
+M5 along its spine edge, one per 0.192 um, in the order below, measured from the tile's west end in its
+own frame. The ingress ports take the west part of the edge and the egress ports the east part, so the
+egress ports of the two tiles of a column face each other across the spine, where their column pack sits.
+
+=============================================== ==================
+Ports                                           Position on edge
+=============================================== ==================
+``ing_data``, ``ing_row_valid``, ``ing_valid``, 8.3 to 59.4 um
+``ing_cfg``, ``ing_credit``
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``,   between the two
+``scan_out``
+``egr_ready``, ``egr_valid``,                   61.7 to 112.6 um
+``egr_slot_valid``, ``egr_kind``, ``egr_data``
+=============================================== ==================
+
+Pin placement, tile placement and the power grid are scripts that find their objects by query.
 
 Power
 -----
 
-The tile grid has M1 and M2 rails under the cell rows and M5 and M6 straps, and the M6 straps are the
-tile's supply pins. The sort layers need the same M5 and M6 tracks, so the straps are sized from the
-tile's share of the drop and placed to leave the sort columns room. The top grid has M7 straps with vias
-down onto the tiles' M6 straps, M8 and M9 meshes, and bumps on a 50 um array over the whole die in a
-checkerboard of VDD and VSS. Each bump is a set of source points on the M9 straps of its net under a 16 um
-pad. Bumps over the tiles carry supply only. The bump map is a script.
+The tile grid has M1 and M2 rails under the cell rows and M5 and M6 straps every 5.4 um, and the M6
+straps are the tile's supply pins. The sort layers need the same M5 and M6 tracks, so the straps are no
+denser than the tile's share of the drop needs. The pitch was chosen from a static drop estimate on the
+placed tile of run tile-place-2 at 28.5 mW, against the tile's share of 4.2 mV.
+
+=============== ==============================
+Strap pitch     Drop on the worst 1% of rails
+=============== ==============================
+10.8 um         6.3 mV
+5.4 um          1.5 mV
+=============== ==============================
+
+The global route of the tile (run tile-grt-1) uses 16.7% of M5 and 3.2% of M6 with no overflow, so the
+crossings of the sort layers fit on M2 to M4 and leave the straps their tracks.
+
+The top grid has M7 straps with vias down onto the tiles' M6 straps, M8 and M9 meshes, and bumps on a
+50 um array over the whole die in a checkerboard of VDD and VSS, 10 columns by 5 rows. Each bump is a set
+of source points on the M9 straps of its net under a 16 um pad, 400 points per net in all. Bumps over the
+tiles carry supply only. The bump map is a script.
 
 Static drop scales with current, so 3% at 1.25 times the power is 2.4% at the power of the peak workload.
 That 2.4% is split into 1.8% for the top, from the bumps to the vias on the tile straps, and 0.6% for the
@@ -408,13 +494,27 @@ tile, from those vias to its cells. These are the limits that each level's own s
 workload's power. The tile's own sign-off feeds its M6 pins along their whole length, which leaves out the
 drop along the straps between the top's feeds.
 
-The tile pitch of 110 um is not a multiple of the 50 um bump pitch, so the eight instances sit at eight
-different offsets to the bump array and to the top's M7 straps. A pitch of 100 um does not fit the tile
-and 150 um breaks the channel limit. The grid is therefore planned for every offset, and each instance is
-analysed alone. For each instance the tile's analysis is fed at that instance's actual M7-to-M6 via
-positions, so the drop along the M6 straps between two M7 feeds is counted, and the result is added to the
-top's drop at the same vias. The sum is held to 3% per rail at 1.25 times the power, and the report gives
-each instance with the workload that drives it.
+The tile pitch of 125.28 um is not a multiple of the 50 um bump pitch, so the tiles of a row sit at
+different offsets to the bump array. Because the pitch is 2.5 bump pitches, tiles two columns apart differ
+by only 0.56 um, and the north row, placed MX, sees the array as the south row does. The table gives the
+offset of the bump array from each tile's origin, in the tile's own frame, and the net of that bump (run
+top-place-2).
+
+=============== ======================= ============
+Instances       Bump offset dx, dy (um) Bump net
+=============== ======================= ============
+0 and 4         23.346, 28.115          VDD
+1 and 5         48.066, 28.115          VSS
+2 and 6         22.786, 28.115          VSS
+3 and 7         47.506, 28.115          VDD
+=============== ======================= ============
+
+The M7 feeds differ between columns, and the top's own drop differs with each instance's place on the
+die, so each instance is analysed alone. For each instance the tile's analysis is fed at that instance's
+actual M7-to-M6 via positions, so the drop along the M6 straps between two M7 feeds is counted, and the
+result is added to the top's drop at the same vias. The sum is held to 3% per rail at 1.25 times the
+power, and the report gives each instance with the workload that drives it. This per-instance report is
+not built yet.
 
 Main sizes and margins
 ----------------------
@@ -432,6 +532,11 @@ tile latency                    13 cycles                    Tile pipeline
 top latency, pins to pins       18 cycles                    retime 2, tile 13, egress merge 3
 minimum reset                   2 cycles tile, 3 top         Clocks, resets and modes
 piece sum and count             19 and 4 bits                Reduce
+entry count per skid entry      3 bits                       Packs
+tile outline                    120.852 x 101.25 um          Tile area
+tile pitch, channels            125.28 um, 4.428 um          Floorplan
+spine height                    53.73 um                     Spine height
+tile strap pitch, M5 and M6     5.4 um                       Power
 =============================== ============================ =============================================
 
 Credit loop
@@ -467,13 +572,12 @@ departures, even in a stream that averages far below one group a block.
 Tile area
 ~~~~~~~~~
 
-The tile area is the final cell area divided by 0.52, with an aspect of about 1.2:1. The first outline
-rests on 4,900 um\ :sup:`2` of final cells, which gives about 106 x 89 um. This is the estimate before
-synthesis, and the first synthesis replaces it. The registers dominate the count, and the stages above
-hold about 7,550 of them.
+The tile outline is the final cell area divided by 0.52, with an aspect of about 1.2:1. The plan's first
+outline rested on about 6,100 registers and 4,900 um\ :sup:`2` of final cells (106 x 89 um). The stage
+table below counted about 7,550 register bits, and the first synthesis settles the figure at 7,440 flops.
 
 =============================== ============
-Tile registers                  Bits
+Tile registers (estimate)       Bits
 =============================== ============
 I0 and the ingress buffer       2,680
 credit state                    5
@@ -486,19 +590,33 @@ E2                              530
 total                           about 7,550
 =============================== ============
 
-At 0.36 um\ :sup:`2` for a scan flop (SDFHx1) the registers take about 2,750 um\ :sup:`2`. The first
-outline was drawn for about 6,100 registers (2,200 um\ :sup:`2`). With the same allowance of about
-2,700 um\ :sup:`2` for the other cells, the tile would need about 5,450 um\ :sup:`2` of final cells, or
-about 112 x 94 um, and the die grows with the tile pitch. The figure from the first synthesis decides.
+The present outline was sized from the cell area after the scan swap, which replaces each flop by its
+scan twin, at 52%. That gives 120.852 x 101.25 um (aspect 1.194). The clock tree and the repair after global route
+add about 400 um\ :sup:`2` of cells, which raises the utilization to 55% (run tile-grt-1). The outline
+must therefore be sized from the final cell area, a correction that the next floorplan of the tile
+takes up.
+
+=========================== ====================== ==================== ==============================
+Figure                      Synthesis              Placed               After clock tree and
+                            (tile-place-2)         (tile-place-3)       global-route repair
+                                                                        (tile-grt-1)
+=========================== ====================== ==================== ==============================
+cells                       38,803                 37,542               40,529
+cells without buffers       34,819
+flops, clock gates          7,440, 59
+cell area                   5,572 um\ :sup:`2`     6,106 um\ :sup:`2`   6,499 um\ :sup:`2`
+utilization                                        52%                  55%
+SLVT share                                         8.7%
+=========================== ====================== ==================== ==============================
 
 Top registers
 ~~~~~~~~~~~~~
 
-The top's data and reset registers come to about 11,750, before the control registers of the skids and
-packs.
+The plan estimated the top's data and reset registers at about 11,750, before the control registers of
+the skids and packs.
 
 =============================== ============
-Top registers                   Bits
+Top registers (estimate)        Bits
 =============================== ============
 retime A                        2,128
 retime B                        2,128
@@ -509,20 +627,52 @@ output buffers                  1,104
 reset pipeline                  11
 =============================== ============
 
-The top's own logic is therefore expected above its estimate of 15,000 cells, and closer to its ceiling
-of 30,000 once the packs, clock gates, spine repeaters and hold buffers are counted. The count at the
-first synthesis is recorded and the plan corrected from it. Nothing is added to reach a size or removed to
-meet one.
+The retime, skid and output registers alone come to 11,763 flops at the first synthesis, so the plan's
+estimate of 15,000 cells for the top's logic could not hold. The counts below replace it. Nothing is added
+to reach a size or removed to meet one.
+
+=========================== ========================== =========================================
+Figure                      Synthesis (top-synth-2)    Placed (top-place-2)
+=========================== ========================== =========================================
+cells                       26,658                     32,083, of which 2,754 are port buffers
+cells without buffers       24,635
+flops, clock gates          11,763, 44
+cell area                   5,072 um\ :sup:`2`         6,482 um\ :sup:`2`
+SLVT share                  20.2%
+=========================== ========================== =========================================
 
 Spine height
 ~~~~~~~~~~~~
 
-The spine height is the widest count of horizontal wires divided by the horizontal tracks per um of
-height and by the share of those tracks that long wires may take. M2, M4 and M6 run horizontally at
-pitches of 36, 48 and 64 nm, which gives 64 tracks per um of height. The widest cut is the centre of the die. There, every ingress stream sends the 128
-data bits of the far half of the edge toward its tile (1,024 wires), each egress stream sends half of its
-256 data bits to output registers in the other half (256 wires), and part of the sideband group that sits
-at the centre crosses too, about 1,300 to 1,450 wires in all. Merging each column first keeps every other
-cut below that. A spine of about 50 um gives 3,210 tracks, so the widest cut takes about 45% of them and
-leaves the rest for the spine's local wiring. The height is set again from the cut measured after the
-first placement.
+The spine height is the widest count of horizontal wires across a vertical cut, divided by the usable
+horizontal tracks per um of height. Three kinds of wire cross a cut:
+
+- the ingress gather, 266 wires per stream, from retime A above each pin to retime B at the stream's tile,
+- the column beat, 267 wires from a column skid to its stream pack,
+- the output spread, 256 data wires and the sideband of each stream, from its stream pack to the output
+  registers above the pins.
+
+The counts below use the tile's placed port positions (Floorplan). Each stream pack sits halfway between
+its two columns.
+
+========================================== ================ ============= =============== ========
+Cut                                        Ingress gather   Column beat   Output spread   Total
+========================================== ================ ============= =============== ========
+centre of the die                          1,046            0             278             1,324
+boundary of columns 0 and 1                805              269           128             1,202
+west end of column 1's egress ports        1,061            267           278             1,606
+========================================== ================ ============= =============== ========
+
+With this port order the centre is not the widest cut. The widest lies at the west end of column 1's
+egress ports, where column 1's beat on its way to the stream pack adds to the gather and the output
+spread. The spine is sized from that widest cut.
+
+M2, M4 and M6 run horizontally. M2 has 6 signal tracks in each 0.27 um row (22.2 per um), of which 20% are
+counted, since the spine's cells use most of it. M4 (20.8 tracks per um) and M6 (15.6 per um) are counted
+at 70%. That gives 29.96 usable tracks per um, and 1,606 wires need 53.6 um, rounded up to 199 rows or
+53.73 um.
+
+The placed top (run top-place-2) gives, from the spans of its nets, 1,446 crossings at the centre and
+1,854 at x = 218 um, within column 1's egress ports. The global-route trial on that placement carried the
+gather on the spine's horizontal layers with 26 gcell overflows in the spine. The routed top has not been
+built yet.

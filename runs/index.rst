@@ -12,6 +12,10 @@ Run                              Commit       Stage        WNS (ps)   TNS (ps)  
 tile-place-1 (stock adder map)   see record   placement    -200.8     -57,902      -11.3      not run   -     5,412 (synth)
 tile-place-2                     see record   placement    +83.3      0            -11.4      not run   -     6,104
 top-place-1 (partial packs)      see record   placement    -1,957     -5.41e6      +41.6      not run   -     6,958 (own)
+tile-place-3                     see record   placement    +90.0      0            -29.1      not run   -     6,106
+tile-grt-1                       see record   global route +5.0       0            +2.2       0         -     6,499
+top-synth-2                      ``3e45584``  synthesis    -          -            -          -         -     5,072 (own)
+top-place-2                      ``83c424f``  placement    +3.0       0            +37.8      trial     -     6,482 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -24,4 +28,6 @@ Record                              What it decided
 ``top-pack-rework.rst``             whole-beat packing in the top's egress merge
 ``open-groups-sizing.rst``          ``OPEN_GROUPS`` kept at 2
 ``tile-bench-burst.rst``            the hold rule as the specification now states it
+``top-place-2.rst``                 tile views without the unbuffered clock path; pin nets on M7
+``tile-route-1.rst``                the tile through routing (figures of tile-place-3 and tile-grt-1)
 =================================== ==========================================================
