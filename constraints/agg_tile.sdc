@@ -37,8 +37,12 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports scan_out[*]]
 
 # drivers and loads
-# every port faces a register or a buffer of the top within a few um of the tile edge
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+# every port faces a register or a buffer of the top within a few um of the tile edge. The
+# tile's timing views are written with SDC_CLOCK_DRIVER at 0, because write_timing_model
+# counts the clock port's driver into every arc and the top drives the pin itself.
+if {![info exists ::env(SDC_CLOCK_DRIVER)] || $::env(SDC_CLOCK_DRIVER)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $ingress_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $egress_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $reset_inputs

@@ -43,3 +43,30 @@ export STRAP_PITCH = 5.4
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# scan chains, stitched by placement in bands of two rows
+export SCAN_CHAINS = 4
+export SCAN_BAND = 2.16
+
+# clock tree and timing repair
+# the platform estimates clock wires at 51 ohm/um, while the tree's M5 has 19, and a tree of
+# the strongest buffers keeps insertion and slew low
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 5
+export SLEW_MARGIN = 10
+
+# routing
+export ROUTE_ADJUSTMENT = 0.25
+
+# views for the top, from the flow mode, which times every port
+export VIEW_CORNERS = slow typical fast
+export VIEW_MODE = flow
+
+# checks
+SDC_MODES = flow func capture shift

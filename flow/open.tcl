@@ -1,6 +1,15 @@
-proc open_stage {input} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+proc open_stage {input {corners {}}} {
+  if {[llength $corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
   }
 
   if {[file extension $input] eq ".odb"} {
@@ -15,7 +24,10 @@ proc open_stage {input} {
     link_design $::env(DESIGN_NAME)
   }
 
+  # a stage after the tree sets ::clock_tree_built first, so that the port budgets count
+  # from the registers' mean clock arrival
   read_sdc $::env(SDC_FILE)
+  open_tied_gates
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 
@@ -23,7 +35,53 @@ proc open_stage {input} {
   unset_dont_use [get_lib_cells SDFH*]
 }
 
+# OpenSTA passes no rising edge through an ICG whose enable is tied high, which leaves the
+# local reset register untimed in the flow. Its enable is taken as unknown instead, so that
+# the clock and the register's paths are timed and repaired as sign-off times them.
+proc open_tied_gates {} {
+  suppress_message STA 1521
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm ENA] getNet]
+    foreach iterm [$net getITerms] {
+      if {[string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+        set_logic_dc [get_pins [$inst getName]/ENA]
+      }
+    }
+  }
+}
+
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc report_stage {stage} {
+  set reports $::env(LEVEL_DIR)/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} \
+    -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout input_pins} \
+    -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_design_area
+  report_cell_share
+}
+
+# cells without taps and fill, and the share of SLVT among them
+proc report_cell_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 }

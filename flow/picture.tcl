@@ -1,2 +1,2 @@
-read_db $::env(LEVEL_DIR)/place.odb
+read_db $::env(LEVEL_DIR)/$::env(PICTURE_STAGE).odb
 gui::show "source $::env(PROJECT_ROOT)/flow/picture_view.tcl" false

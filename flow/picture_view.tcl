@@ -14,4 +14,4 @@ foreach unit {u_ingress u_sort u_reduce u_carry u_egress} {
 }
 
 set width [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]}]
-save_image -resolution [expr {$width / 640.0}] $::env(LEVEL_DIR)/place.png
+save_image -resolution [expr {$width / 640.0}] $::env(LEVEL_DIR)/$::env(PICTURE_STAGE).png

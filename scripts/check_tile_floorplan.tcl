@@ -137,6 +137,62 @@ for {set i 0} {$i < [llength $found]} {incr i} {
   }
 }
 
+# scan chains
+# each chain runs from scan_in to scan_out of the same index through SI and QN, across
+# buffers and inverters that repair may have added, and every scan flop is on one chain
+proc next_links {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {^(BUF|INV)} $master -> kind]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]
+      }
+    }
+  }
+  return $found
+}
+set chained 0
+set chains [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in}]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set links [next_links [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  set inversions 0
+  while {[llength $links] == 1 && [lindex $links 0 0] eq "flop"} {
+    lassign [lindex $links 0] kind inst inverted
+    if {[info exists on_chain($inst)]} {
+      fail "scan chain $chain meets [$inst getName] again"
+      break
+    }
+    set on_chain($inst) $chain
+    incr length
+    set inversions [expr {$inversions + $inverted + 1}]
+    set links [next_links [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $links] != 1 || [lindex $links 0 1] ne "scan_out\[$chain\]"} {
+    fail "scan chain $chain ends after $length flops at [join [lmap link $links {lindex $link 1}]]"
+  }
+  set inversions [expr {($inversions + [lindex $links 0 2]) % 2}]
+  puts "scan chain $chain: $length flops, [expr {$inversions ? "inverting" : "upright"}]"
+  incr chained $length
+}
+set flops [llength [lsearch -all [lmap inst [$block getInsts] {string match SDFH* [[$inst getMaster] getName]}] 1]]
+if {$chained != $flops || $chains != $::env(SCAN_CHAINS)} {
+  fail "$chains scan chains hold $chained of $flops scan flops"
+}
+
 if {[llength $failures]} {
   error "floorplan check failed: [llength $failures] findings"
 }
