@@ -14,6 +14,10 @@ tile-place-2                     see record   placement    +83.3      0         
 top-place-1 (partial packs)      see record   placement    -1,957     -5.41e6      +41.6      not run   -     6,958 (own)
 tile-place-3                     see record   placement    +90.0      0            -29.1      not run   -     6,106
 tile-grt-1                       see record   global route +5.0       0            +2.2       0         -     6,499
+tile-cts-1 (chains by position)  see record   clock tree   +18.2      0            +7.6       -         -     6,909
+tile-cts-2                       see record   clock tree   +15.2      0            +3.5       -         -     6,498
+tile-final-1                     ``312452b``  final        -0.9       -0.9         +3.5       0         0     6,499
+tile-final-2 (Vt repair)         ``312452b``  final        +14.5      0            +3.5       0         0     6,499
 top-synth-2                      ``3e45584``  synthesis    -          -            -          -         -     5,072 (own)
 top-place-2                      ``83c424f``  placement    +3.0       0            +37.8      trial     -     6,482 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
@@ -31,3 +35,8 @@ Record                              What it decided
 ``top-place-2.rst``                 tile views without the unbuffered clock path; pin nets on M7
 ``tile-route-1.rst``                the tile through routing (figures of tile-place-3 and tile-grt-1)
 =================================== ==========================================================
+
+The whole sign-off run of the routed tile (tile-final-2) gives ``SIGNOFF PASS agg_tile``; its
+summary lines are in ``agg_tile-signoff.txt`` and its figures in ``signoff.csv``, written by
+that run with ``--record``. Pictures: ``agg_tile-final.png`` (routed tile, one colour per unit)
+and ``agg_top-place.png`` (placed top).
