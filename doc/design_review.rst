@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the project's targets before any design work, by working concrete cases
 through it step by step. Each fault below was shown with a failing case and fixed in the plan, and no
 target was eased. R1 to R12 come from the plan review and S1 to S4 from a second reading of the plan.
-W1 and W2 are open weaknesses of the design that the mutant runs show. Bench runs are runs of the tile
+W1 to W3 are open weaknesses of the design that the mutant runs show. Bench runs are runs of the tile
 testbench (``tb/agg_tile_tb.sv``) or the top testbench (``tb/agg_top_tb.sv``), selected by
 ``+test=NAME``, and the figures given for them are those of the sign-off bench at commit 3167014. Flow
 runs are named as in the runs table.
@@ -175,6 +175,16 @@ runs are named as in the runs table.
      - low
      - No fix. The gate is kept for the bank's clock power in cycles without a block.
      - top mutant run at commit 3167014 (survivor, open)
+   * - W3
+     - The E2 accept register is cleared when the head and the skid entry will both be full, and the
+       head's next valid bit enters that term only when the head opens. A push needs accept, which is
+       low whenever the skid entry is full, so a push and a full skid entry never meet, and the mutant
+       that holds ``skid_valid | push`` at 0 in the head's next valid bit changes no output. Proving it
+       needs that reachable-state invariant, and the mutant tool's proof did not finish under the load
+       of a continuous-integration run, where it survived; an earlier run on an idle machine replaced it.
+     - low
+     - No fix. The bench cannot reach a state in which the mutant differs.
+     - tile mutant run in continuous integration at commit 72ec956 (survivor, open)
 
 Two points were noted without being counted as faults. The top's own logic was expected to exceed its
 estimate of 15,000 cells. The first synthesis gives 26,658 cells and 11,763 flops (run top-synth-2), and
@@ -183,4 +193,5 @@ slack beyond what the specification states, so any register added on either path
 again.
 
 At commit 3167014 the tile bench kills every mutant and covers 100% of lines and branches. The top bench
-passes sign-off with the two survivors W1 and W2, both of which change no output.
+passes sign-off with the two survivors W1 and W2, both of which change no output. At commit 72ec956 a
+continuous-integration run of the tile left W3 as a survivor, which also changes no output.
