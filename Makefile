@@ -139,6 +139,11 @@ $(LEVEL_DIR)/%.png: $(LEVEL_DIR)/%.odb $(call stamp,picture)
 clean:
 	rm -rf $(LEVEL_DIR)
 
+# scan shift through every chain of the final tile netlist
+.PHONY: scan-shift
+scan-shift: $(PROJECT_ROOT)/build/agg_tile/final.odb
+	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
+
 # the test command of continuous integration
 .PHONY: ci
 ci:
