@@ -45,6 +45,8 @@ Tools: the ASAP7 kit and OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys 
 | `make place` | tile synthesis, floorplan, grid, scan swap and placement (`LEVEL=agg_tile`) |
 | `make gds` | the tile through clock tree, routing and GDS |
 | `make views` | the tile's LEF and Liberty for the top, one corner a session |
+| `make scan-shift` | a shift through each of the tile's four chains on its final netlist |
+| `make four-state` | an Icarus run of the tile's final netlist from an unknown state: no control output unknown after reset |
 | `make top-place` | top synthesis, floorplan, pins, grid, bumps and placement |
 | `signoff run signoff/agg_tile.toml` | sign-off of the tile, then `signoff/agg_top.toml` for the top |
 
