@@ -149,6 +149,15 @@ scan-shift: $(PROJECT_ROOT)/build/agg_tile/final.odb
 four-state: $(PROJECT_ROOT)/build/agg_tile/final.odb
 	scripts/four_state.sh
 
+# every level from its sources to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=agg_tile gds views
+	$(MAKE) scan-shift four-state
+	signoff run signoff/agg_tile.toml -j $(NUM_CORES)
+	$(MAKE) top-gds
+	signoff run signoff/agg_top.toml -j $(NUM_CORES)
+
 # the test command of continuous integration
 .PHONY: ci
 ci:

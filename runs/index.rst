@@ -20,6 +20,9 @@ tile-final-1                     ``312452b``  final        -0.9       -0.9      
 tile-final-2 (Vt repair)         ``312452b``  final        +14.5      0            +3.5       0         0     6,499
 top-synth-2                      ``3e45584``  synthesis    -          -            -          -         -     5,072 (own)
 top-place-2                      ``83c424f``  placement    +3.0       0            +37.8      trial     -     6,482 (own)
+top-place-7                      see record   placement    +2.2       0            +23.7      -         -     6,514 (own)
+top-cts-6                        see record   clock tree   -103.1     -            -5.9       -         -     7,541 (own)
+top-grt-2 (stopped)              see record   global route -          -            -          463,350   -     7,541 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -34,6 +37,7 @@ Record                              What it decided
 ``tile-bench-burst.rst``            the hold rule as the specification now states it
 ``top-place-2.rst``                 tile views without the unbuffered clock path; pin nets on M7
 ``tile-route-1.rst``                the tile through routing (figures of tile-place-3 and tile-grt-1)
+``top-cts-1.rst``                   gate copies and balance buffers in the top's tree; pin nets on M7
 =================================== ==========================================================
 
 The whole sign-off run of the routed tile (tile-final-2) gives ``SIGNOFF PASS agg_tile``; its

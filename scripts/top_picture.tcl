@@ -1,4 +1,5 @@
-read_db $::env(TOP_BUILD)/place.odb
+set stage [expr {[info exists ::env(TOP_PICTURE_STAGE)] ? $::env(TOP_PICTURE_STAGE) : "place"}]
+read_db $::env(TOP_BUILD)/$stage.odb
 
 proc draw_top {} {
   gui::fit
@@ -19,7 +20,7 @@ proc draw_top {} {
   }
 
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr {$width / 800.0}] $::env(TOP_BUILD)/place.png
+  save_image -resolution [expr {$width / 800.0}] $::env(TOP_BUILD)/$::stage.png
 }
 
 gui::show draw_top false

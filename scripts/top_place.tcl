@@ -87,8 +87,10 @@ foreach inst [$block getInsts] {
 # pin go in a band at the foot of the spine straight above their pins. Left to the placer
 # they slide along the gather toward the tiles, and the horizontal wires then start at the
 # pins instead of in the spine. Region fences stopped the placer with GPL-0304, so these
-# registers are set by script and held while the rest is placed.
-set pin_band 4.32
+# registers are set by script and held while the rest is placed. The band is 32 rows tall: at
+# 16 the port buffers, pin registers and their hold buffers filled it to 80-86% along the whole
+# edge and the global route did not converge there.
+set pin_band 8.64
 set lanes {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -118,7 +120,7 @@ dict for {lane members} $lanes {
     if {$register in $placed} {
       continue
     }
-    put $register $x [expr {$spine_bottom + $row_height * (2 + $index % ($pin_rows - 2))}]
+    put $register $x [expr {$spine_bottom + $row_height * (4 + $index % ($pin_rows - 4))}]
     lappend placed $register
     incr index
   }
@@ -160,14 +162,50 @@ foreach inst [$block getInsts] {
 # port buffers, then global placement of the spine
 buffer_ports -inputs -outputs
 
+# Each south port's buffer goes in the four rows at the foot of the spine straight above its
+# pin, so that the pin net crosses the south row as one vertical wire on M7 and needs no jog
+# over the tiles, where M7 is the only layer left.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(ing_|egr_)} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "[$bterm getName] has [llength $buffers] port buffers"
+  }
+  lappend port_buffers [list [expr {[lindex [$bterm getFirstPinLocation] 1] / double($dbu)}] [lindex $buffers 0]]
+}
+set index 0
+foreach entry [lsort -real -index 0 $port_buffers] {
+  lassign $entry x buffer
+  put $buffer $x [expr {$spine_bottom + $row_height * ($index % 4)}]
+  incr index
+}
+set port_buffers [lmap entry $port_buffers {lindex $entry 1}]
+puts "placed [llength $port_buffers] port buffers above their pins"
+
 # High-fanout nets are buffered by gain before placement. scan_en reaches all 11,800 scan
 # flops, and without this the placer's own repair rebuilds its Steiner tree after every buffer
 # it adds and stalls.
 repair_design -pre_placement -buffer_gain 4.0
-global_placement -density 0.6 -timing_driven -routability_driven -pad_left 0 -pad_right 0
-foreach register $placed {
+# The placer diverged twice once the overflow fell below 0.2 (wirelength doubled in one run),
+# and the spine is a third full, so it stops at 0.25 and legalisation takes the rest.
+global_placement -density 0.6 -overflow 0.25 -timing_driven -routability_driven -pad_left 0 -pad_right 0
+foreach register [concat $placed $port_buffers] {
   $register setPlacementStatus PLACED
 }
+
+# clock gate copies, then scan chains by placement and clock domain
+source [file dirname [info script]]/top_gates.tcl
+source [file dirname [info script]]/top_stitch.tcl
 estimate_parasitics -placement
 
 # electrical and timing repair at the slow corner, then legalisation

@@ -43,15 +43,30 @@ TOP_INPUTS_synth = $(foreach unit,$(TOP_UNITS),rtl/$(unit).sv) constraints/agg_t
 TOP_SETTINGS_synth = TOP_DONT_USE
 TOP_INPUTS_floorplan = $(foreach step,setup floorplan pins pdn bumps,scripts/top_$(step).tcl) \
   $(TILE_VIEWS)/agg_tile.lef $(TILE_VIEWS)/agg_tile_SS.lib
-TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
-  $(TILE_VIEWS)/agg_tile_SS.lib
+TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_gates.tcl scripts/top_stitch.tcl scripts/top_cells.tcl \
+  constraints/agg_top.sdc $(TILE_VIEWS)/agg_tile_SS.lib
 TOP_INPUTS_picture = scripts/top_picture.tcl
+TOP_INPUTS_cts = scripts/top_setup.tcl scripts/top_cts.tcl scripts/top_balance.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
+  $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
+TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
+  $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
+TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl
+TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
+  $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
+TOP_INPUTS_gds = $(TILE_GDS)
 
-.PHONY: FORCE top-synth top-floorplan top-place top-check top-picture top-early top-clean
+.PHONY: FORCE top-synth top-floorplan top-place top-check top-picture top-early top-clean top-cts top-grt \
+  top-route top-final top-gds top-clocks top-final-picture
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-picture: $(TOP_DIR)/place.png
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+top-final-picture: $(TOP_DIR)/final.png
 
 $(TOP_DIR)/synth.v: $(call top_stamp,synth)
 	$(call top_orfs) clean_synth
@@ -67,6 +82,34 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb $(call top_stamp,place)
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(call top_stamp,picture)
 	$(call top_stage,top_picture)
+
+# after the tree, repair sees the slow and the fast corner in one session
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(call top_stamp,cts)
+	$(call top_stage,top_cts,TOP_CORNERS="SS FF")
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call top_stamp,grt)
+	$(call top_stage,top_grt,TOP_CORNERS="SS FF")
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call top_stamp,route)
+	$(call top_stage,top_route)
+
+# the layout is written ahead of extraction, which drops the router's patches
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(call top_stamp,final)
+	$(call top_stage,top_final,TOP_CORNERS="SS FF")
+
+# the platform's layer map and cells' GDS, with the tile's own GDS; cells stay instances
+TILE_GDS ?= $(PROJECT_ROOT)/build/agg_tile/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(call top_stamp,gds)
+	$(call top_orfs) do-klayout_tech do-klayout do-gds-merged GDS_MERGED_FILE=$@ ADDITIONAL_GDS=$(TILE_GDS)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb $(call top_stamp,picture)
+	$(call top_stage,top_picture,TOP_PICTURE_STAGE=final)
+
+# clock arrival at each corner, on the database given
+TOP_CLOCK_DB ?= $(TOP_DIR)/cts.odb
+top-clocks: $(TOP_CLOCK_DB)
+	$(foreach corner,SS TT FF,$(call top_stage,top_clocks,TOP_CORNERS=$(corner) TOP_CLOCK_DB=$< \
+	  $(TOP_CLOCK_OPTIONS)) &&) true
 
 # the floorplan targets, held on the placed top or on the database given
 TOP_CHECK_DB ?= $(TOP_DIR)/place.odb

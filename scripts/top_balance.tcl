@@ -1,0 +1,138 @@
+# clock domain balance after the tree
+# The tree builder balances the gated domains against one another only coarsely. Each domain
+# whose mean arrival at the slow corner falls short of the latest ones gets delay buffers ahead
+# of its clock gate, or of its leaf buffer on the root tree. A tile counts at the driver of its
+# clock pin plus its insertion delay, because the timer reads a clock arrival at the pin of a
+# block with a clock tree path that already holds that path in a session of two corners.
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step 25.0
+set balance_slack 8.0
+
+# the clock gate above a register, or else the leaf buffer that drives it from the root tree
+proc balance_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf ""
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      return $gate
+    }
+    if {$leaf eq ""} {
+      set leaf $gate
+    }
+    set input [$gate findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return ""
+      }
+    }
+    return $leaf
+  }
+  return ""
+}
+
+proc balance_arrival {pin} {
+  return [sta::get_property $pin arrival_max_rise]
+}
+
+proc balance_means {} {
+  set block [ord::get_db_block]
+  set sums [dict create]
+  foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] eq "agg_tile"} {
+      set driver [[[$tile findITerm clk] getNet] getFirstOutput]
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      dict set sums $tile [list [expr {[balance_arrival $pin] + $::balance_insertion}] 1]
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {![string match SDFH* $master]} {
+      continue
+    }
+    set gate [balance_domain $inst]
+    if {$gate eq ""} {
+      continue
+    }
+    set time [balance_arrival $pin]
+    if {[dict exists $sums $gate]} {
+      lassign [dict get $sums $gate] sum count
+      dict set sums $gate [list [expr {$sum + $time}] [expr {$count + 1}]]
+    } else {
+      dict set sums $gate [list $time 1]
+    }
+  }
+  return [dict map {handle entry} $sums {expr {[lindex $entry 0] / [lindex $entry 1]}}]
+}
+
+set_propagated_clock [all_clocks]
+set balance_insertion [tile_insertion [lindex $corners 0]]
+set balance_count 0
+
+# The target is taken once, a few domains below the latest, so that one far domain does not
+# pull every other one after it. The delay of one buffer is measured after the first round.
+estimate_parasitics -placement
+set means [balance_means]
+set ranked [lsort -real [dict values $means]]
+set target [lindex $ranked [expr {int(0.97 * ([llength $ranked] - 1))}]]
+set added [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  dict for {handle mean} $means {
+    set count [expr {int(floor(($target - $mean) / $balance_step))}]
+    if {$target - $mean < $balance_slack || $count < 1} {
+      continue
+    }
+    set master [[$handle getMaster] getName]
+    set pin_name [expr {$master eq "agg_tile" ? "clk" : [string match ICG* $master] ? "CLK" : "A"}]
+    lassign [$handle getLocation] x y
+    if {$master eq "agg_tile"} {
+      lassign [[$handle findITerm clk] getAvgXY] found x y
+    }
+    for {set index 0} {$index < min($count, 8)} {incr index} {
+      incr balance_count
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$handle getName]/$pin_name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+      dict incr added $handle
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set before $means
+  set means [balance_means]
+  set steps {}
+  dict for {handle count} $added {
+    lappend steps [expr {([dict get $means $handle] - [dict get $before $handle]) / $count}]
+  }
+  set added [dict create]
+  if {[llength $steps]} {
+    set balance_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+  }
+  set values [dict values $means]
+  puts [format "balance round %d: %d delay buffers of %.1f ps, domains %.1f to %.1f ps, target %.1f ps" \
+    $round $inserted $balance_step [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+  if {$inserted == 0 || $balance_step < 1.0} {
+    break
+  }
+}
+set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9]
+foreach {handle mean} $latest {
+  puts [format "balance: %s at %.1f ps" [$handle getName] $mean]
+}
+detailed_placement

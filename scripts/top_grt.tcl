@@ -1,0 +1,106 @@
+source [file dirname [info script]]/top_setup.tcl
+set ::clock_tree_built 1
+read_db $::env(TOP_BUILD)/cts.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# the south row, from the tiles
+set row_bottom 1e9
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "agg_tile" && [$inst getOrient] eq "R0"} {
+    set box [$inst getBBox]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+  }
+}
+set die [$block getDieArea]
+
+# gcells that straddle the row's edges also serve the tile pins and the margin, so the
+# region stops about two gcells short of them
+set edge [expr {round(1.2 * $dbu)}]
+set row_bottom [expr {$row_bottom + $edge}]
+set row_top [expr {$row_top - $edge}]
+
+# Over the south row the tiles own M1 to M6, and the pin nets cross it on M7. The tile abstract
+# blocks those layers, yet the router still assigned pin nets to M3 and M5 there, so their
+# capacity over the whole row is taken away outright.
+set row_region [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $row_bottom] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $row_top]]
+foreach layer {M2 M3 M4 M5 M6} {
+  set_global_routing_region_adjustment $row_region -layer $layer -adjustment 1.0
+}
+
+# global route
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# pin nets over the south row: M7 only
+proc low_pin_nets {} {
+  global block row_bottom row_top
+  set m7 [[[$block getTech] findLayer M7] getRoutingLevel]
+  set low {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getRoutingLevel] < $m7 && [$box yMax] > $row_bottom && [$box yMin] < $row_top} {
+        lappend low [$net getName]
+        break
+      }
+    }
+  }
+  return $low
+}
+set low [low_pin_nets]
+puts "pin nets below M7 over the south row: [llength $low] [lrange $low 0 9]"
+if {[llength $low]} {
+  error "[llength $low] pin nets leave M7 over the south row"
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair with routed wires
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+check_placement -verbose
+global_connect
+set low [low_pin_nets]
+puts "after repair, pin nets below M7 over the south row: [llength $low] [lrange $low 0 9]"
+if {[llength $low]} {
+  error "[llength $low] pin nets leave M7 over the south row"
+}
+estimate_parasitics -global_routing
+
+write_guides $::env(TOP_BUILD)/grt.guide
+write_db $::env(TOP_BUILD)/grt.odb
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} \
+  -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout input_pins} \
+  -digits 1 > $reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+source [file dirname [info script]]/top_cells.tcl
+puts [cell_summary $block]

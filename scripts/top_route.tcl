@@ -1,0 +1,13 @@
+source [file dirname [info script]]/top_setup.tcl
+set ::clock_tree_built 1
+read_db $::env(TOP_BUILD)/grt.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {![grt::have_routes]} {
+  error "grt.odb holds no global route"
+}
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# detailed route within the global route's guides, signals on M2 to M7
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(TOP_BUILD)/route.odb
