@@ -36,3 +36,18 @@ proc cell_summary {block} {
   return [format "cells %d, without %d buffers %d, flops %d, clock gates %d, area %.1f um2, %s" \
     $cells $buffers [expr {$cells - $buffers}] $flops $gates $area [join $shares ", "]]
 }
+
+# timing, electrical and cell reports of a stage
+proc report_stage {block reports stage} {
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} \
+    -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout input_pins} \
+    -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+  report_clock_skew
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_design_area
+  puts [cell_summary $block]
+}

@@ -43,15 +43,5 @@ write_db $::env(TOP_BUILD)/cts.odb
 
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} \
-  -digits 1 > $reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout input_pins} \
-  -digits 1 > $reports/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
-report_clock_skew
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
 source [file dirname [info script]]/top_cells.tcl
-puts [cell_summary $block]
+report_stage $block $reports cts
