@@ -20,54 +20,7 @@ for tool in openroad yosys iverilog vvp; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 
-# netlist, the one given or else the final one from the routed tile
-if [ $# -gt 0 ]; then
-  netlist=$1
-  name=$(basename "$netlist" .v)
-  [ -s "$netlist" ] || fail "$netlist is missing"
-else
-  netlist=$work/agg_tile.v
-  name=final
-  [ -s build/agg_tile/final.odb ] || fail "build/agg_tile/final.odb is missing"
-  cat > $work/write_netlist.tcl <<EOF
-read_db build/agg_tile/final.odb
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $netlist
-EOF
-  rm -f $netlist
-  openroad -no_init -no_splash -exit $work/write_netlist.tcl > $work/write_netlist.log 2>&1 ||
-    fail "openroad failed, see $work/write_netlist.log"
-  [ -s $netlist ] || fail "openroad wrote no $netlist"
-fi
-
-# cell models
-# read_liberty gives no model for a clock gate, so every clock gate gets the hand-written
-# ICGx1 model under its own name
-masters=$(grep -oE '^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" | awk '{ print $1 }' | sort -u)
-[ -n "$masters" ] || fail "$netlist has no ASAP7 cells"
-libraries=""
-for flavour in $(sed 's/.*_75t_//' <<< "$masters" | sort -u); do
-  case $flavour in
-    L) vt=LVT ;;
-    SL) vt=SLVT ;;
-    R) vt=RVT ;;
-    *) fail "unknown flavour $flavour" ;;
-  esac
-  for group in AO INVBUF OA SIMPLE SEQ; do
-    files=$(ls $library/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib* 2> /dev/null) ||
-      fail "no $group $vt library in $library"
-    libraries+=" $files"
-  done
-done
-logic_cells=$(grep -v '^ICG' <<< "$masters" | tr '\n' ' ')
-TMPDIR=/tmp yosys -q -l $work/cells.log \
-  -p "$(for lib in $libraries; do echo "read_liberty -ignore_miss_func $lib;"; done)
-      select $logic_cells
-      write_verilog -selected -noattr $work/cells.v" > /dev/null ||
-  fail "yosys failed, see $work/cells.log"
-: > $work/clock_gates.sv
-for master in $(grep '^ICG' <<< "$masters" || true); do
-  sed "s/ICGx1_ASAP7_75t_L/$master/" $clock_gate >> $work/clock_gates.sv
-done
+source scripts/tile_netlist.sh
 
 # bench
 # Icarus keeps four states, so every flop and clock gate latch starts unknown
