@@ -19,7 +19,7 @@ items are in `signoff/pending`.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clock at SS, tile | 1.0 GHz, slack >= 0 | setup +14.5 ps, hold +3.5 ps, every mode and corner, extracted | tile-final-2, `312452b` |
-| clock at SS, top | 1.0 GHz, slack >= 0 | setup +3.0 ps placed, ideal clocks, tiles by their views | top-place-2, `83c424f` |
+| clock at SS, top | 1.0 GHz, slack >= 0 | setup +3.0 ps placed with ideal clocks; after the tree -103.1 ps setup (egr_ready into the output head gates) and -5.9 ps hold (open) | top-place-2 `83c424f`, top-cts-6 `f212f54` |
 | throughput, tile | 8 rows per cycle | 8.000 | tile bench workload run, `312452b` |
 | throughput, top | 64 rows per cycle | 64.000 | top bench workload run, `3167014` |
 | latency, tile port to port | at most 18 cycles | 13 | tile bench latency run, `312452b` |
