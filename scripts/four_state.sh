@@ -24,7 +24,7 @@ source scripts/tile_netlist.sh
 
 # bench
 # Icarus keeps four states, so every flop and clock gate latch starts unknown
-iverilog -g2012 -o $work/sim_$name -s four_state_tb \
+iverilog -g2012 -I tests -o $work/sim_$name -s four_state_tb \
   $bench $work/cells.v $work/clock_gates.sv "$netlist" > $work/iverilog_$name.log 2>&1 ||
   fail "iverilog failed, see $work/iverilog_$name.log"
 

@@ -8,7 +8,7 @@ tile_database=${TILE_DB:-build/agg_tile/final.odb}
 top_netlist=$work/agg_top.v
 library=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 clock_gate=tb/cells/ICGx1_ASAP7_75t_L.sv
-bench=tests/four_state_top_tb.sv
+bench=tests/four_state_tb.sv
 tiles=8
 mkdir -p $work
 
@@ -32,7 +32,7 @@ instances=$(grep -cE '^ *agg_tile [A-Za-z0-9_]+ \(' $top_netlist || true)
 
 # bench
 # Icarus keeps four states, so every flop and clock gate latch starts unknown
-iverilog -g2012 -o $work/sim -s four_state_top_tb \
+iverilog -g2012 -I tests -o $work/sim -s four_state_tb -P four_state_tb.TOP=1 \
   $bench $work/cells.v $work/clock_gates.sv "$netlist" $top_netlist > $work/iverilog.log 2>&1 ||
   fail "iverilog failed, see $work/iverilog.log"
 

@@ -6,6 +6,7 @@ work=build/scan_shift
 chain_list=build/agg_tile/scan_chains.txt
 library=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 clock_gate=tb/cells/ICGx1_ASAP7_75t_L.sv
+bench=tests/scan_shift_tb.sv
 mkdir -p $work
 
 fail() {
@@ -13,7 +14,7 @@ fail() {
   exit 1
 }
 
-for file in $chain_list $clock_gate; do
+for file in $chain_list $clock_gate $bench; do
   [ -s $file ] || fail "$file is missing"
 done
 
@@ -34,8 +35,8 @@ flops=$(grep -cE '^ *S?DFF?[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$netlist" || true)
 objects=$work/obj_$name
 verilator --binary --timing --timescale 1ns/1ps -j ${NUM_CORES:-8} -Wno-fatal -Wno-lint -Wno-style \
   -Werror-PINMISSING -Werror-WIDTHEXPAND -Werror-WIDTHTRUNC \
-  --top-module scan_shift_tb -GCHAINS=$chains --Mdir $objects \
-  tests/scan_shift_tb.sv $work/cells.v $work/clock_gates.sv "$netlist" > $work/verilator_$name.log 2>&1 ||
+  --top-module scan_shift_tb -GCHAINS=$chains -Itests --Mdir $objects \
+  $bench $work/cells.v $work/clock_gates.sv "$netlist" > $work/verilator_$name.log 2>&1 ||
   fail "verilator failed, see $work/verilator_$name.log"
 
 # shift

@@ -10,7 +10,7 @@ tile_chain_list=$(dirname $tile_database)/scan_chains.txt
 top_netlist=$work/agg_top.v
 library=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 clock_gate=tb/cells/ICGx1_ASAP7_75t_L.sv
-bench=tests/scan_shift_top_tb.sv
+bench=tests/scan_shift_tb.sv
 tiles=8
 tile_chains=4
 mkdir -p $work
@@ -67,13 +67,13 @@ listed=$((tiles * tile_listed + top_listed))
 objects=$work/obj
 verilator --binary --timing --timescale 1ns/1ps -j ${NUM_CORES:-4} -Wno-fatal -Wno-lint -Wno-style \
   -Werror-PINMISSING -Werror-WIDTHEXPAND -Werror-WIDTHTRUNC \
-  --top-module scan_shift_top_tb -GCHAINS=$chains --Mdir $objects \
+  --top-module scan_shift_tb -GTOP=1 -GCHAINS=$chains -Itests --Mdir $objects \
   $bench $work/cells.v $work/clock_gates.sv "$netlist" $top_netlist > $work/verilator.log 2>&1 ||
   fail "verilator failed, see $work/verilator.log"
 
 # shift
 status=0
-$objects/Vscan_shift_top_tb +chains=$work/chains.txt > $work/shift.log 2>&1 || status=$?
+$objects/Vscan_shift_tb +chains=$work/chains.txt > $work/shift.log 2>&1 || status=$?
 grep -E '^(PASS|FAIL) chain' $work/shift.log || true
 passed=$(grep -c '^PASS chain' $work/shift.log || true)
 if [ $status -ne 0 ] || [ "$passed" -ne "$chains" ]; then

@@ -3,6 +3,8 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  parameter bit TOP = 0;
+
   // set from the chain list
   parameter int CHAINS = 1;
 
@@ -12,31 +14,10 @@ module scan_shift_tb;
   logic clk = 0;
   logic rst_n = 0;
   logic scan_en = 1;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic [CHAINS-1:0] scan_out;
-  logic ing_credit;
-  logic egr_valid;
-  logic [3:0] egr_slot_valid;
-  logic [3:0] egr_kind;
-  logic [255:0] egr_data;
 
-  agg_tile dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .ing_valid(1'b0),
-    .ing_cfg(1'b0),
-    .ing_row_valid(8'b0),
-    .ing_data(256'b0),
-    .ing_credit(ing_credit),
-    .egr_valid(egr_valid),
-    .egr_ready(1'b0),
-    .egr_slot_valid(egr_slot_valid),
-    .egr_kind(egr_kind),
-    .egr_data(egr_data)
-  );
+  `include "dut.svh"
+
+  assign egr_ready = '0;
 
   always #(HALF_PERIOD) clk = ~clk;
 
