@@ -47,19 +47,17 @@ INPUTS_place = flow/open.tcl flow/place.tcl $(SDC_FILE)
 INPUTS_cts = flow/open.tcl flow/cts.tcl $(SDC_FILE)
 SETTINGS_cts = CORNERS CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN
 INPUTS_grt = flow/open.tcl flow/grt.tcl $(SDC_FILE)
-SETTINGS_grt = CORNERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+SETTINGS_grt = CORNERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN PORT_HOLD_MARGIN
 INPUTS_route = flow/open.tcl flow/route.tcl
 SETTINGS_route = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 INPUTS_repair = flow/open.tcl flow/extract.tcl flow/repair.tcl $(SDC_FILE)
 SETTINGS_repair = CORNERS SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN
-INPUTS_eco = flow/open.tcl flow/eco.tcl $(SDC_FILE)
-SETTINGS_eco = CORNERS ECO_HOLD_MARGIN
 INPUTS_final = flow/open.tcl flow/final.tcl $(SDC_FILE)
 INPUTS_views = flow/open.tcl flow/views.tcl $(SDC_FILE)
 SETTINGS_views = VIEW_SOURCE VIEW_CORNERS VIEW_MODE
 INPUTS_picture = flow/picture.tcl flow/picture_view.tcl
 
-.PHONY: synth floorplan pdn scan gpl place cts grt route repair eco final gds views check picture clean \
+.PHONY: synth floorplan pdn scan gpl place cts grt route repair final gds views check picture clean \
   ci-tile
 synth: $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/floorplan.odb
@@ -71,7 +69,6 @@ cts: $(LEVEL_DIR)/cts.odb
 grt: $(LEVEL_DIR)/grt.odb
 route: $(LEVEL_DIR)/route.odb
 repair: $(LEVEL_DIR)/repair.odb
-eco: $(LEVEL_DIR)/eco.odb
 final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 
@@ -108,11 +105,6 @@ $(LEVEL_DIR)/route.odb: $(LEVEL_DIR)/grt.odb $(call stamp,route)
 $(LEVEL_DIR)/repair.odb: $(LEVEL_DIR)/route.odb $(call stamp,repair)
 	$(call stage,extract,EXTRACT_STAGE=route)
 	$(call stage,repair)
-
-# hold buffers from the routed wires, with the changed nets routed again; not yet in the chain
-# to the final stage, because its route ended with 425 violations (record tile-final-3)
-$(LEVEL_DIR)/eco.odb: $(LEVEL_DIR)/repair.odb $(call stamp,eco)
-	$(call stage,eco)
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/repair.odb $(call stamp,final)
 	$(call stage,final)

@@ -64,7 +64,9 @@ export CTS_BUFFERS = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
+# input port paths, whose hold sign-off reads up to 5 ps below the flow, are buffered at
+# global route while within this margin
+export PORT_HOLD_MARGIN = 15
 export SLEW_MARGIN = 10
 
 # routing
