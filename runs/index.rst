@@ -36,6 +36,9 @@ top-grt-5 (stopped)              ``d16baf9``  global route -          -         
 top-place-11                     see record   placement    -19.6      -            +27.9      -         -     6,848 (own)
 top-cts-10                       see record   clock tree   -13.3      -            +2.7       -         -     8,414 (own)
 top-grt-6                        see record   global route -236.8     -            -92.7      68        -     8,414 (own)
+tile-final-4 (stopped)           see record   global route +3.5       0            -2.7       0         -     -
+tile-final-5                     ``d646318``  final        +18.0      0            +1.3       0         0     6,482
+tile-final-5, sign-off           ``5649271``  sign-off     +18.0      0            +1.3       -         0     6,482
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -53,11 +56,13 @@ Record                              What it decided
 ``top-cts-1.rst``                   gate copies and balance buffers in the top's tree; pin nets on M7
 ``tile-final-3.rst``                the tile at 52% and its hold ECO
 ``top-route-2.rst``                 the output buffer, M7 over the tiles, the spine and the grid halo
+``tile-final-5.rst``                port path hold buffers at global route; the tile signed off
 =================================== ==========================================================
 
-The whole sign-off run of the routed tile tile-final-3 passes every check but one hold path (record
-``tile-final-3.rst``); its figures are in ``signoff.csv``, written by that run with ``--record``.
-The sign-off run of tile-final-2 gave ``SIGNOFF PASS agg_tile``; its summary lines are in
-``agg_tile-signoff.txt``, and those of tile-final-3 in ``agg_tile-final-3-signoff.txt``. Pictures: ``agg_tile-final.png`` (routed tile of tile-final-3, one colour
-per unit) and ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10). Hold figures of
-sign-off rows are at FF, where the tile's worst hold lies.
+The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
+its summary lines are in ``agg_tile-final-5-signoff.txt`` and its figures in ``signoff.csv``,
+written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_tile-signoff.txt``)
+at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
+Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit) and
+``agg_top-cts.png`` (the top after its clock tree, run top-cts-10). Hold figures of sign-off rows
+are at FF, where the worst hold lies.

@@ -3,15 +3,15 @@ agg_tile,bench_cycles,3146
 agg_tile,bench_groups_per_block,0.562
 agg_tile,bench_latency_cycles,13
 agg_tile,bench_rows_per_cycle,8
-agg_tile,cell_area_um2,6468.72
+agg_tile,cell_area_um2,6482.14
 agg_tile,core_area_um2,12582.3
 agg_tile,die_area_um2,13073.6
 agg_tile,excepted_endpoints,0
 agg_tile,exceptions,1
-agg_tile,hold_slack_ns,-0.005145
+agg_tile,hold_slack_ns,0.001274
 agg_tile,period_ns,1
-agg_tile,power_mw,17.8699
-agg_tile,setup_slack_ns,0.017567
+agg_tile,power_mw,17.968
+agg_tile,setup_slack_ns,0.018011
 agg_tile,synth_cells,38801
 agg_tile,timed_endpoints,53122
-agg_tile,wire_length_um,315808
+agg_tile,wire_length_um,319400
