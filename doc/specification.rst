@@ -53,6 +53,15 @@ Module               Work
 ``agg_clock_gate``   wrapper of the integrated clock gate cell
 ==================== ===================================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``00dd0ef``, the last change under ``rtl/``, which registers the output
+buffer's select next to each group of its pins. The layout runs since then call for no RTL change: their
+misses lie in the top's clock tree, its wires and its hold repair (Timing results). From the freeze on, a
+change under ``rtl/`` names in its commit message the report, review finding or failing test that calls
+for it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -607,14 +616,14 @@ twin, grown by 7% for the clock tree, hold buffers and sizing that follow (6.4% 
 at 52%. That gives a core of 122.958 x 102.330 um and a tile of 125.118 x 104.49 um (aspect 1.197).
 
 =========================== ====================== ==============================
-Figure                      Synthesis              Routed (tile-final-3)
+Figure                      Synthesis              Routed (tile-final-5)
 =========================== ====================== ==============================
-cells                       38,801                 40,708
+cells                       38,801                 40,892
 cells without buffers       34,817
 flops, clock gates          7,440, 58
-cell area                                          6,468.7 um\ :sup:`2` (sign-off)
-utilization                                        51.8% (``make layout-checks``)
-SLVT share                                         9.0%
+cell area                                          6,482.1 um\ :sup:`2` (sign-off)
+utilization                                        51.87% (``make layout-checks``)
+SLVT share                                         9.04%
 =========================== ====================== ==============================
 
 Top registers

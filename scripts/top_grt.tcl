@@ -72,6 +72,8 @@ pin_access
 # The overflow fell to 34 gcells in 50 rounds on the clock-tree top of run top-grt-5, and the
 # detailed router clears that much, so the global route may end with some left
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
+# the routed guides before repair, so that the clock arrivals can be read on them
+write_db $::env(TOP_BUILD)/grt_global.odb
 
 # pin nets over the south row: M7 only
 proc low_pin_nets {} {
@@ -103,10 +105,18 @@ report_worst_slack -min -digits 1
 # repair with routed wires
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 5
+
+# hold
+# The clock arrivals on global-route wires spread over 178 ps at SS, and 5,511 endpoints were
+# short of hold in run top-grt-7 (scripts/top_hold.tcl)
+source [file dirname [info script]]/top_hold.tcl
 global_route -start_incremental
+bulk_hold 5 20
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 check_placement -verbose
 global_connect
 # the detailed router takes such a net around the tiles' obstructions, so they are counted here

@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# detailed route within the global route's guides, signals on M2 to M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# detailed route within the global route's guides, signals on M2 to M7 as set above
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 write_db $::env(TOP_BUILD)/route.odb

@@ -48,9 +48,12 @@ TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_gates
 TOP_INPUTS_picture = scripts/top_picture.tcl
 TOP_INPUTS_cts = scripts/top_setup.tcl scripts/top_cts.tcl scripts/top_balance.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
-TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
+TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_hold.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl
+# rounds of the detailed router; a first pass may stop early and leave violations counted
+TOP_ROUTE_ITERATIONS ?= 64
+TOP_SETTINGS_route = TOP_ROUTE_ITERATIONS
 TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_gds = $(TILE_GDS)
@@ -91,7 +94,7 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call top_stamp,grt)
 	$(call top_stage,top_grt,TOP_CORNERS="SS FF")
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call top_stamp,route)
-	$(call top_stage,top_route)
+	$(call top_stage,top_route,TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # the layout is written ahead of extraction, which drops the router's patches
 $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(call top_stamp,final)
