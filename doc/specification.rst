@@ -399,22 +399,29 @@ static IR drop                  3% per rail at 1.25 times the power of the peak 
 Timing results
 ~~~~~~~~~~~~~~
 
-Neither level has been routed in detail or timed for sign-off yet. The figures below are setup and hold
-at SS with 5% on-chip variation and 30 ps setup uncertainty.
+The tile is routed and signed off. The top has had one pass to GDS with its timing open. Setup is at SS
+and hold at FF (sign-off rows and the top's global route) or SS (earlier rows), with 5% on-chip
+variation and 30 ps setup uncertainty.
 
-=============== ========================================= ============ ========= ===========
-Run             Stage                                     WNS (ps)     TNS (ps)  Hold (ps)
-=============== ========================================= ============ ========= ===========
-tile-place-3    tile placed, ideal clock                  +90.0        0         -29.1
-tile-grt-1      tile after clock tree and global-route    +5.0         0         +2.2
-                repair
-top-place-2     top placed, tiles by their placed views   +3.0         0         +37.8
-=============== ========================================= ============ ========= ===========
+=================== ========================================= ============ ========= ===========
+Run                 Stage                                     WNS (ps)     TNS (ps)  Hold (ps)
+=================== ========================================= ============ ========= ===========
+tile-place-3        tile placed, ideal clock                  +90.0        0         -29.1
+tile-grt-1          tile after clock tree and global-route    +5.0         0         +2.2
+                    repair
+tile-final-5        tile sign-off                             +18.0        0         +1.3
+top-cts-10          top after its clock tree, placement       -13.3        -         +2.7
+                    estimates
+top-grt-9           top after global-route repair and bulk    -241.0       -3,649.6  -57.8
+                    hold buffers
+=================== ========================================= ============ ========= ===========
 
-The top was timed with each tile represented by the timing view of its placed database, which leaves
-out the tile's clock path, still unbuffered at that stage. The worst path of the top runs from a tile's
-``scan_out`` to the west ``scan_out`` pins over 440 um of wire. The paths of the RTL have margin, with
-+160 ps into the stream packs and +284 ps into the column packs.
+The top's clock tree was balanced on placement estimates, and on global-route wires its register
+arrivals spread over 178 ps at SS against 77 ps, because the router detours the chains of delay
+buffers through the crowded spine. The hold buffers that the spread calls for crowd the spine's
+south edge in turn, where the ingress pin nets reach their first registers, and pushed some of those
+nets onto long detours (record top-first-pass). The tree is therefore to be balanced on global-route
+wires before the top's timing can close.
 
 Floorplan
 ---------

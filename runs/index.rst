@@ -39,6 +39,9 @@ top-grt-6                        see record   global route -236.8     -         
 tile-final-4 (stopped)           see record   global route +3.5       0            -2.7       0         -     -
 tile-final-5                     ``d646318``  final        +18.0      0            +1.3       0         0     6,482
 tile-final-5, sign-off           ``5649271``  sign-off     +18.0      0            +1.3       -         0     6,482
+top-grt-7 (stopped)              see record   global route -116.6     -            -92.7      68        -     8,414 (own)
+top-grt-8 (trial)                see record   global route -          -            -          107       -     8,414 (own)
+top-grt-9                        see record   global route -241.0     -3,649.6     -57.8      7         -     9,709 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -57,6 +60,7 @@ Record                              What it decided
 ``tile-final-3.rst``                the tile at 52% and its hold ECO
 ``top-route-2.rst``                 the output buffer, M7 over the tiles, the spine and the grid halo
 ``tile-final-5.rst``                port path hold buffers at global route; the tile signed off
+``top-first-pass.rst``              the top's clock spread on global-route wires; hold in bulk
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
@@ -65,4 +69,5 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit) and
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10). Hold figures of sign-off rows
-are at FF, where the worst hold lies.
+are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
+SS and FF.

@@ -9,29 +9,32 @@ packs the tile outputs onto two egress streams of four groups a beat. There are 
 
 ![top after its clock tree](runs/agg_top-cts.png)
 
-The design as a whole is not signed off. The tile (`agg_tile`) is routed at its 52% outline and
-its whole sign-off run passes every check but one hold path at FF, 5.1 ps short (run
-tile-final-3); the scripted hold ECO that fixes it does not route clean yet. The top is through
-its clock tree and global routing (runs top-cts-10 and top-grt-6), with no routed database or
-sign-off run yet. The open items, with their figures, are in `signoff/pending`.
+The design as a whole is not signed off. The tile (`agg_tile`) is signed off: its whole sign-off
+run on tile-final-5 gives `SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87%
+utilization). The top (`agg_top`) is routed globally and its first detailed route is capped at two
+rounds so that a first GDS and sign-off run can follow; neither exists yet (record
+`runs/top-first-pass.rst`). Its timing is far from closed: on global-route wires its clock
+arrivals spread over 178 ps, and the bulk hold repair that follows crowds the spine. The RTL is
+frozen at `00dd0ef` (specification, RTL freeze).
+The open items, with their figures, are in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clock at SS, tile | 1.0 GHz, slack >= 0 | setup +17.6 ps every mode and corner; hold -5.1 ps at FF on one input port path (open) | sign-off of tile-final-3, `133290f` |
-| clock at SS, top | 1.0 GHz, slack >= 0 | after the tree -13.3 ps setup (egr_ready), +2.7 ps hold; on global-route parasitics -116.6 ps after setup repair (open) | top-cts-10, top-grt-6, `b9deb3d` |
-| throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-3, `133290f` |
+| clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271` |
+| clock at SS, top | 1.0 GHz, slack >= 0 | after the tree -13.3 ps setup (egr_ready), +2.7 ps hold; at global route after repair and bulk hold buffers -241.0 ps setup, -57.8 ps hold (open) | top-cts-10 (`b9deb3d`), top-grt-9 (record) |
+| throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-5, `5649271` |
 | throughput, top | 64 rows per cycle | 64.000 | top bench workload run, `00dd0ef` |
-| latency, tile port to port | at most 18 cycles | 13 | sign-off bench of tile-final-3, `133290f` |
-| tile utilization | 52% | 51.76% (`make layout-checks`), 51.4% (sign-off cell area) | tile-final-3 |
+| latency, tile port to port | at most 18 cycles | 13 | sign-off bench of tile-final-5, `5649271` |
+| tile utilization | 52% | 51.87% (`make layout-checks`), 51.5% (sign-off cell area) | tile-final-5, `d646318` |
 | channels between tiles | at most 12 um | 11.394 um (`make layout-checks`) | top-cts-10 |
 | die | about 2:1 | 543.294 x 291.330 um, 1.865:1 | top-cts-10 |
-| SLVT share | at most 28% | tile 9.04%, top 0.80%, all 7.93% (`make layout-checks`) | tile-final-3, top-cts-10 |
+| SLVT share | at most 28% | tile 9.04%, top 1.05%, all 7.69% (`make layout-checks`) | tile-final-5, top-grt-9 |
 | static IR drop, 1.25 times peak power | at most 3% per rail | tile alone passes sign-off; per instance 2.376% worst on a development top (`make ir-instances`), not yet on a routed top | tile-final-3 sign-off, development run |
-| DRC, LVS, routing, tile | clean | 0 beyond stock markers, clean, clean | tile-final-3 sign-off |
-| cells, tile | 26,000 planned, 52,000 ceiling | 38,801 at synthesis, 40,708 routed | tile-final-3 |
-| cells, top's own logic | 15,000 planned, 30,000 ceiling | 25,010 without buffers, 50,424 with tree and hold buffers | top-cts-10 |
+| DRC, LVS, routing, tile | clean | 0 beyond stock markers, clean, clean | sign-off of tile-final-5 |
+| cells, tile | 26,000 planned, 52,000 ceiling | 38,801 at synthesis, 40,892 routed | tile-final-5 |
+| cells, top's own logic | 15,000 planned, 30,000 ceiling | 25,021 without buffers, 66,434 with tree, repair and hold buffers | top-grt-9 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile passes, top passes with 1 survivor | signoff mutants, `133290f` and `00dd0ef` |
 | coverage | 90% lines and branches | tile and top pass, also in CI | signoff coverage |
 
@@ -39,9 +42,9 @@ The project's own checks and where they stand (figures from the runs named above
 
 | Check | Command | Result |
 |---|---|---|
-| scan shift, tile | `make scan-shift` | 4 chains, 7,440 flops pass on the tile of tile-final-3 |
+| scan shift, tile | `make scan-shift` | 4 chains, 7,440 flops pass on the tile of tile-final-5 |
 | scan shift, top | `make scan-shift-top` | 40 chains, 71,283 flops pass on a clock-tree top; not on a routed top |
-| four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-3 passes (control outputs known from cycle 6); the top passes on a clock-tree top, not yet on a routed top |
+| four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-5 passes (control outputs known from cycle 6); the top passes on a clock-tree top, not yet on a routed top |
 | scan_in loads behind its false path | `make scan-paths` | 40 top and 4 tile ports pass on a clock-tree top |
 | flat timing | `make flat-timing` | runs on a clock-tree top without its SPEF; not on a routed top |
 | SLVT, utilization, channels, pins, layers, spine | `make layout-checks` | 13 of 13 pass with the top's pins and placed spans; the routed layers wait for a routed top |
