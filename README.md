@@ -43,8 +43,8 @@ The project's own checks and where they stand (figures from the runs named above
 | Check | Command | Result |
 |---|---|---|
 | scan shift, tile | `make scan-shift` | 4 chains, 7,440 flops pass on the tile of tile-final-5 |
-| scan shift, top | `make scan-shift-top` | 40 chains, 71,283 flops pass on a clock-tree top; not on a routed top |
-| four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-5 passes (control outputs known from cycle 6); the top passes on a clock-tree top, not yet on a routed top |
+| scan shift, top | `make scan-shift-top` | 40 chains, 71,421 flops pass on the globally routed top of top-grt-9 (with its hold chains) and tile-final-5; not yet on a detailed-routed top |
+| four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-5 passes (control outputs known from cycle 6); the top of top-grt-9 passes (from cycle 7); not yet on a detailed-routed top |
 | scan_in loads behind its false path | `make scan-paths` | 40 top and 4 tile ports pass on a clock-tree top |
 | flat timing | `make flat-timing` | runs on a clock-tree top without its SPEF; not on a routed top |
 | SLVT, utilization, channels, pins, layers, spine | `make layout-checks` | 13 of 13 pass with the top's pins and placed spans; the routed layers wait for a routed top |
