@@ -399,7 +399,7 @@ static IR drop                  3% per rail at 1.25 times the power of the peak 
 Timing results
 ~~~~~~~~~~~~~~
 
-The tile is routed and signed off. The top has had one pass to GDS with its timing open. Setup is at SS
+The tile is routed and signed off. The top has had one pass to GDS and sign-off with its timing open. Setup is at SS
 and hold at FF (sign-off rows and the top's global route) or SS (earlier rows), with 5% on-chip
 variation and 30 ps setup uncertainty.
 
@@ -414,6 +414,7 @@ top-cts-10          top after its clock tree, placement       -13.3        -    
                     estimates
 top-grt-9           top after global-route repair and bulk    -241.0       -3,649.6  -57.8
                     hold buffers
+top-route-3         top sign-off, two router rounds           -350.1       -         -60.1
 =================== ========================================= ============ ========= ===========
 
 The top's clock tree was balanced on placement estimates, and on global-route wires its register

@@ -42,6 +42,7 @@ tile-final-5, sign-off           ``5649271``  sign-off     +18.0      0         
 top-grt-7 (stopped)              see record   global route -116.6     -            -92.7      68        -     8,414 (own)
 top-grt-8 (trial)                see record   global route -          -            -          107       -     8,414 (own)
 top-grt-9                        see record   global route -241.0     -3,649.6     -57.8      7         -     9,709 (own)
+top-route-3 (two rounds), final  see record   final        -334.0     -19,980.1    -60.1      -         67,058 9,709 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -67,7 +68,8 @@ The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-
 its summary lines are in ``agg_tile-final-5-signoff.txt`` and its figures in ``signoff.csv``,
 written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_tile-signoff.txt``)
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
-Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit) and
-``agg_top-cts.png`` (the top after its clock tree, run top-cts-10). Hold figures of sign-off rows
+Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
+``agg_top-cts.png`` (the top after its clock tree, run top-cts-10) and ``agg_top-final.png`` (the
+top of top-route-3). The top's sign-off figures are in record ``top-first-pass.rst``. Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.

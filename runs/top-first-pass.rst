@@ -76,11 +76,55 @@ global route of top-grt-7, ran 150 um west on M2 and M3 after it (72 fF, 375 ps 
 buffers treat the symptom of the clock spread above; the next build balances the tree on the
 global-route wires instead.
 
-Detailed route
---------------
+Detailed route, final stage and GDS
+-----------------------------------
 
-Run top-route-3 routes the global route of top-grt-9 in detail with the router's rounds capped
-(``TOP_ROUTE_ITERATIONS=1``), so that a first GDS and sign-off run can follow; the router then
-runs its rounds 0 and 1. Round 0 took 60 minutes on 7 threads (peak 20.4 GB) and ended with
-123,901 violations and 976,472 vias. A run with 12 rounds was stopped in its round 0 for time. The route, final stage, GDS and sign-off run of
-the top are not finished at this record's writing.
+Run top-route-3 routed the global route of top-grt-9 in detail with the router's rounds capped
+(``TOP_ROUTE_ITERATIONS=1``, so that the router runs rounds 0 and 1), so that a first GDS and
+sign-off run could follow. Round 0 took 60 minutes on 7 threads (peak 20.4 GB) and ended with
+123,901 violations; round 1 took 72 minutes and left 67,058 (10,000 or more each of shorts and
+end-of-line keep-outs, 6,989 spacing, 5,719 end-of-line spacing, 4,275 cut spacing). A run with 12
+rounds was stopped in its round 0 for time.
+
+The final stage (plain fillers, extraction, each corner with its own SPEF) took the routed top from
+tile-final-5's views on, whose abstract LEF is identical to that of tile-final-3. It reads setup
+-334.0 ps and hold -60.1 ps, setup TNS -19,980.1 ps, with 66,434 cells of the top's own logic
+(25,021 without buffers, 11,901 flops, 126 clock gates, 1.0% SLVT) and 72% of the spine rows
+filled. The GDS merges the tile-final-5 GDS (``runs/agg_top-final.png``).
+
+Sign-off
+--------
+
+``signoff run signoff/agg_top.toml -j 7`` (the whole run) was started on this layout, and a run
+of its layout checks alone (``--only slack,clocks,electrical,parasitics,corners,routing,
+placement,structure,size,grid,design``, its own ``--out``) beside it. Their failures so far, the
+closure work of the top:
+
+================ ===========================================================================
+Check            Failure
+================ ===========================================================================
+slack            setup -350.1 ps at SS (``ing_data[640]`` into retime A, 666 of 26,064
+                 endpoints), -88.6 ps on ``u_tile3/scan_out[1]`` to ``scan_out[13]``; hold
+                 -60.1 ps (``gen_column[2].u_column_skid`` into ``gen_stream[1]``'s output
+                 buffer, 432 endpoints at FF)
+electrical       slew over 320 ps at 2,333 pins at SS (worst 1.204 ns at ``hold28959/A``, on the
+                 detoured ingress nets), capacitance at 4 pins (``ing_row_valid[48]`` 98.4 fF)
+lvs              1,155 shorts, from the 67,058 routing violations left by two router rounds
+structure        ``egr_tile[1]``, ``[4]``, ``[7]``, ``[10]`` are constant: bit 1 of each slot's
+                 tile number is fixed by the stream (tiles 0, 1, 4, 5 and 2, 3, 6, 7); an
+                 ``[[allow]]`` entry with that reason is still to be written
+gatesim          every run of the synthesized top fails on the tile egress assertion
+                 ``queue_bounded`` (``u_tile0.u_egress``), with the tiles as RTL; the RTL bench
+                 passes, so the gate-level difference is still to be found
+crossings        32 ``scan_in`` ports to ``u_tile*.scan_in`` in func and capture have no
+                 ``[[crossing]]`` entry; they carry data only in shift mode (``make scan-paths``)
+================ ===========================================================================
+
+Passing so far: lock, size, design, placement, grid, parasitics, corners, macros, coverage, bench,
+equiv, rtl and mutants.
+
+The project's own checks on this layout: ``make layout-checks`` 13 of 13 pass (widest spine cut
+1,522 routed nets over 4,340 tracks), ``make scan-shift-top`` (40 chains, 71,421 flops),
+``make four-state-top`` (control outputs known from cycle 7) and ``make scan-paths`` pass, and
+``make ir-instances`` passes with u_tile1 VSS worst at 2.723% (top 2.074%, tile 0.649% at 1.25
+times the workload's power), while the top's own cells reach 3.405% on VDD.
