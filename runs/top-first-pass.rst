@@ -118,13 +118,19 @@ gatesim          every run of the synthesized top fails on the tile egress asser
                  passes, so the gate-level difference is still to be found
 crossings        32 ``scan_in`` ports to ``u_tile*.scan_in`` in func and capture have no
                  ``[[crossing]]`` entry; they carry data only in shift mode (``make scan-paths``)
+ir               static drop 7.72% on VDD and 7.49% on VSS against 1.8%, with the supplies fed at
+                 the top's M8 pin shapes
 ================ ===========================================================================
 
-Passing so far: lock, size, design, placement, grid, parasitics, corners, macros, coverage, bench,
-equiv, rtl and mutants.
+Passing: lock, size, design, placement, grid, parasitics, corners, macros, coverage, bench, equiv,
+rtl, mutants and power. The whole run had not ended when this record was written, 55 minutes in;
+its remaining checks (drc, routing, clocks and the constraint checks among them) have no result
+here.
 
 The project's own checks on this layout: ``make layout-checks`` 13 of 13 pass (widest spine cut
 1,522 routed nets over 4,340 tracks), ``make scan-shift-top`` (40 chains, 71,421 flops),
 ``make four-state-top`` (control outputs known from cycle 7) and ``make scan-paths`` pass, and
 ``make ir-instances`` passes with u_tile1 VSS worst at 2.723% (top 2.074%, tile 0.649% at 1.25
-times the workload's power), while the top's own cells reach 3.405% on VDD.
+times the workload's power), while the top's own cells reach 3.405% on VDD. ``make flat-timing``
+fails: setup -350.08 ps at SS and hold -60.14 ps as at sign-off, and on the paths across the tile
+edge hold -22.37 ps at FF (``u_tile3`` ``egr_data[243]`` into its tile skid); 40 endpoints are unconstrained in func and capture.

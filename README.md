@@ -12,7 +12,8 @@ packs the tile outputs onto two egress streams of four groups a beat. There are 
 The design as a whole is not signed off. The tile (`agg_tile`) is signed off: its whole sign-off
 run on tile-final-5 gives `SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87%
 utilization). The top (`agg_top`) has had a first pass to GDS (run top-route-3, its detailed
-route capped at two rounds) and a sign-off run on it (record `runs/top-first-pass.rst`), with its
+route capped at two rounds) and a sign-off run on it whose slower checks (drc among them) had not ended at this writing (record
+`runs/top-first-pass.rst`), with its
 timing far from closed: on global-route wires its clock arrivals spread over 178 ps, and the bulk
 hold repair that follows crowds the spine, so setup misses by 350 ps and hold by 60 ps, and the
 router's 67,058 open violations give 1,155 shorts. The RTL is
@@ -48,7 +49,7 @@ The project's own checks and where they stand (figures from the runs named above
 | scan shift, top | `make scan-shift-top` | 40 chains, 71,421 flops pass on the routed top of top-route-3 with tile-final-5 |
 | four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-5 passes (control outputs known from cycle 6); the routed top of top-route-3 passes (from cycle 7) |
 | scan_in loads behind its false path | `make scan-paths` | 40 top and 4 tile ports pass on the routed top of top-route-3 |
-| flat timing | `make flat-timing` | runs on a clock-tree top without its SPEF; not on a routed top |
+| flat timing | `make flat-timing` | fails on top-route-3 with tile-final-5: setup -350.08 ps at SS, hold -60.14 ps, tile-to-top hold -22.37 ps at FF, 40 unconstrained endpoints in func and capture |
 | SLVT, utilization, channels, pins, layers, spine | `make layout-checks` | 13 of 13 pass on tile-final-5 and the routed top of top-route-3; widest spine cut 1,522 routed nets over 4,340 tracks (columns 2 to 3), 1,508 at the centre |
 | IR per instance at 1.25 times the power | `make ir-instances` | passes on top-route-3, worst u_tile1 VSS 2.723%; the top's own cells reach 3.405% |
 
