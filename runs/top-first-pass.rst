@@ -118,14 +118,17 @@ gatesim          every run of the synthesized top fails on the tile egress asser
                  passes, so the gate-level difference is still to be found
 crossings        32 ``scan_in`` ports to ``u_tile*.scan_in`` in func and capture have no
                  ``[[crossing]]`` entry; they carry data only in shift mode (``make scan-paths``)
+clocks           port-register skew 128.9 ps at SS against 50 ps (945 of 3,374 port registers),
+                 clock-pin slew 150.1 ps at TT against 60 ps (123 pins)
+drc              21 of 24 rule items, from the router's open violations (2,988 M4.S.2, 504
+                 M4.AUX.3, 444 M4.S.1 among them)
 ir               static drop 7.72% on VDD and 7.49% on VSS against 1.8%, with the supplies fed at
                  the top's M8 pin shapes
 ================ ===========================================================================
 
 Passing: lock, size, design, placement, grid, parasitics, corners, macros, coverage, bench, equiv,
-rtl, mutants and power. The whole run had not ended when this record was written, 55 minutes in;
-its remaining checks (drc, routing, clocks and the constraint checks among them) have no result
-here.
+rtl, mutants, power, exceptions, constrained and sdc. The whole run had not ended when this record
+was written, 67 minutes in; its routing check has no result here.
 
 The project's own checks on this layout: ``make layout-checks`` 13 of 13 pass (widest spine cut
 1,522 routed nets over 4,340 tracks), ``make scan-shift-top`` (40 chains, 71,421 flops),
