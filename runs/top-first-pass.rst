@@ -127,8 +127,10 @@ ir               static drop 7.72% on VDD and 7.49% on VSS against 1.8%, with th
 ================ ===========================================================================
 
 Passing: lock, size, design, placement, grid, parasitics, corners, macros, coverage, bench, equiv,
-rtl, mutants, power, exceptions, constrained and sdc. The whole run had not ended when this record
-was written, 67 minutes in; its routing check has no result here.
+rtl, mutants, power, exceptions, constrained and sdc. The whole run ended after 80 minutes with
+``SIGNOFF FAIL agg_top``: 18 passed, and failed gatesim, structure, crossings, routing (38 of 42
+rule items), ir, drc, lvs, slack, clocks, electrical, levels (the tile GDS was judged from another
+build folder) and record. Its summary lines are in ``agg_top-first-pass-signoff.txt``.
 
 The project's own checks on this layout: ``make layout-checks`` 13 of 13 pass (widest spine cut
 1,522 routed nets over 4,340 tracks), ``make scan-shift-top`` (40 chains, 71,421 flops),

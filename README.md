@@ -12,7 +12,7 @@ packs the tile outputs onto two egress streams of four groups a beat. There are 
 The design as a whole is not signed off. The tile (`agg_tile`) is signed off: its whole sign-off
 run on tile-final-5 gives `SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87%
 utilization). The top (`agg_top`) has had a first pass to GDS (run top-route-3, its detailed
-route capped at two rounds) and a sign-off run on it whose routing check had not ended at this writing (record
+route capped at two rounds) and a whole sign-off run on it, `SIGNOFF FAIL agg_top` with 18 checks passed (record
 `runs/top-first-pass.rst`), with its
 timing far from closed: on global-route wires its clock arrivals spread over 178 ps, and the bulk
 hold repair that follows crowds the spine, so setup misses by 350 ps and hold by 60 ps, and the
