@@ -841,6 +841,14 @@ module agg_top_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // the start state is arbitrary until reset has passed the reset pipeline into the tiles,
+  // so the design's own assertions wait for the release of reset
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   initial begin
     #2;
     wait_cycles(24);
