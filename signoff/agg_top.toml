@@ -1,4 +1,4 @@
-include = "signoff/agg_top.limits.toml"
+include = ["signoff/agg_top.limits.toml", "signoff/agg_top.bumps.toml"]
 design = "designs/agg_top.json"
 patience = 6
 
@@ -37,3 +37,15 @@ reason = "the scan flops are swapped in after the floorplan and the top's eight 
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+
+[[allow]]
+what = "constant_output"
+names = ["egr_tile[1]", "egr_tile[4]", "egr_tile[7]", "egr_tile[10]"]
+reason = "bit 1 of a slot's tile number is the egress stream, so it is always 0 on stream 0, which carries tiles 0, 1, 4 and 5"
+
+[[crossing]]
+scheme = "static"
+modes = ["func", "capture"]
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "scan_en is held low in these modes, so every tile chain's first flop takes its functional input and scan_in carries data only in shift mode, where it is timed against clk"
