@@ -43,6 +43,13 @@ top-grt-7 (stopped)              see record   global route -116.6     -         
 top-grt-8 (trial)                see record   global route -          -            -          107       -     8,414 (own)
 top-grt-9                        see record   global route -241.0     -3,649.6     -57.8      7         -     9,709 (own)
 top-route-3 (two rounds), final  see record   final        -334.0     -19,980.1    -60.1      -         67,058 9,709 (own)
+top-place-12                     see record   placement    -27.8      -80.8        +27.9      -         -     6,877 (own)
+top-cts-11                       see record   clock tree   -27.0      -352.9       +2.9       -         -     8,067 (own)
+top-grt-10                       see record   global route -208.0     -2,712.1     -34.4      60        -     9,277 (own)
+top-cts-12                       see record   clock tree   -103.9     -855.4       +0.9       -         -     7,729 (own)
+top-grt-11 (stopped)             see record   global route -          -            -          74        -     7,729 (own)
+top-cts-13                       see record   clock tree   -33.5      -690.5       +0.9       -         -     7,911 (own)
+top-grt-12                       see record   global route -117.8     -1,471.5     -39.0      74        -     8,929 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -62,6 +69,7 @@ Record                              What it decided
 ``top-route-2.rst``                 the output buffer, M7 over the tiles, the spine and the grid halo
 ``tile-final-5.rst``                port path hold buffers at global route; the tile signed off
 ``top-first-pass.rst``              the top's clock spread on global-route wires; hold in bulk
+``top-clock-branches.rst``          separate clock branches, a common delay line, ICGx3 gates
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);

@@ -7,17 +7,108 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
 set block [ord::get_db_block]
 
+# clock gates
+# A gate of the smallest size drove its branch's root buffer with a slew of 148 ps at the slow
+# corner on global-route wires (run top-grt-10), so every gate is taken one size up to three.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+detailed_placement
+puts "clock gates: $gate_count taken to ICGx3"
+
+# clock branches
+# The tiles' clock pins and the top's own clock gates and registers get a root buffer each by the
+# clock port, of a kind that the tree builder does not use, since it builds no tree on a net that
+# one of its own buffers drives. Balanced on one tree against the tiles' insertion delay, the
+# top's gates got chains of up to twelve delay buffers each across the spine, whose nets the
+# global router took through the crowded rows, so that their arrivals spread over 178 ps on
+# global-route wires (run top-grt-7). Here the tree builder leaves the insertion delay out, and
+# one delay line ahead of the top's branch, common to all its registers, makes up the tiles'
+# insertion delay.
+source [file dirname [info script]]/top_balance.tcl
+set clock_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set core_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  if {[[$inst getMaster] getName] eq "agg_tile"} {
+    lappend tile_pins $pin
+  } else {
+    lappend core_pins $pin
+  }
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_location [list [expr {[ord::dbu_to_microns [$port_box xMax]] + 8.0}] [ord::dbu_to_microns [$port_box yMin]]]
+set tile_root_location [list [lindex $root_location 0] [expr {[lindex $root_location 1] + 4.0}]]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $tile_pins -location $tile_root_location \
+  -buffer_name clock_tile_root -net_name clock_tile_net
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $core_pins -location $root_location \
+  -buffer_name clock_core_root -net_name clock_core_net
+puts "clock branches: [llength $tile_pins] tile pins, [llength $core_pins] top sinks"
+
 # clock tree
-# The tree builder takes each tile's insertion delay from the clock tree path of its view and
-# balances the tile's clock pin that much ahead of the top's registers. Clock wires are
-# estimated on M5, whose 19 ohm/um the platform's 51 ohm/um default overstates.
+# Clock wires are estimated on M5, whose 19 ohm/um the platform's 51 ohm/um default overstates.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -balance_levels \
-  -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -no_insertion_delay -repair_clock_nets
 estimate_parasitics -placement
 write_db $::env(TOP_BUILD)/cts_tree.odb
-source [file dirname [info script]]/top_balance.tcl
+
+# The tree builder once left the second of two root buffers at one location without its input.
+foreach root {clock_tile_root clock_core_root} {
+  set input [get_pins -quiet ${root}*/A]
+  if {[llength $input] != 1 || [llength [get_nets -quiet -of_objects $input]] != 1} {
+    error "the tree left $root without its input"
+  }
+}
+
+# the delay line
+# One buffer ahead of the top's root buffer gives the delay of a step, the line is then made
+# up to the gap, and single buffers go on until the mean of the top's domains is within half a
+# step of the latest tile's registers, less their lead (scripts/top_balance.tcl). The far tiles'
+# pins come late off their branch, and the domain balance can delay the other tiles but not
+# advance those: balanced to the tiles' mean, the far tiles' registers sat 100 ps after the top's.
+set_propagated_clock [all_clocks]
+set balance_insertion [tile_insertion [lindex $corners 0]]
+balance_split_leaves
+set line_buffer BUFx4_ASAP7_75t_L
+set line_count 0
+proc line_extend {count} {
+  global line_buffer line_count root_location tile_mean top_mean
+  for {set index 0} {$index < $count} {incr index} {
+    incr line_count
+    insert_buffer -buffer_cell $line_buffer -load_pins [get_pins clock_core_root*/A] -location $root_location \
+      -buffer_name clock_line_$line_count -net_name clock_line_net_$line_count
+  }
+  estimate_parasitics -placement
+  lassign [balance_split_means [balance_means]] tile_mean top_mean
+}
+line_extend 0
+puts [format "delay line: latest tile's registers less their lead at %.1f ps, top's domains at %.1f ps" $tile_mean $top_mean]
+set line_start $top_mean
+if {$tile_mean > $top_mean} {
+  line_extend 1
+  set step [expr {max($top_mean - $line_start, 1.0)}]
+  line_extend [expr {max(int(floor(($tile_mean - $top_mean) / $step)), 0)}]
+  while {$line_count < 40 && $tile_mean - $top_mean >= $step / 2} {
+    line_extend 1
+  }
+}
+puts [format "delay line: %d buffers, latest tile's registers less their lead at %.1f ps, top's domains at %.1f ps" $line_count $tile_mean $top_mean]
+
+# the domains against one another
+balance_domains 0 3 clock_balance
+detailed_placement
 
 # port budgets from the built tree
 # the constraints are read again, so that every port delay counts from the registers' mean

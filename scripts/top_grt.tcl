@@ -1,6 +1,8 @@
 source [file dirname [info script]]/top_setup.tcl
 set ::clock_tree_built 1
-read_db $::env(TOP_BUILD)/cts.odb
+# TOP_GRT_RESUME=1 takes up the stage after the global route, from grt_global.odb
+set resume [expr {[info exists ::env(TOP_GRT_RESUME)] && $::env(TOP_GRT_RESUME) eq "1"}]
+read_db $::env(TOP_BUILD)/[expr {$resume ? "grt_global.odb" : "cts.odb"}]
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -17,23 +19,25 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# The tree builder gives its nets double spacing. On the leaf nets, which run inside the dense
-# spine rows, that took horizontal tracks that the gather needs, so only the trunks keep it.
-set leaf_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      $net setNonDefaultRule NULL
-      incr leaf_nets
-      break
+if {!$resume} {
+  # The tree builder gives its nets double spacing. On the leaf nets, which run inside the dense
+  # spine rows, that took horizontal tracks that the gather needs, so only the trunks keep it.
+  set leaf_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        $net setNonDefaultRule NULL
+        incr leaf_nets
+        break
+      }
     }
   }
+  puts "double spacing taken off $leaf_nets leaf clock nets"
 }
-puts "double spacing taken off $leaf_nets leaf clock nets"
 
 # the south row, from the tiles
 set row_bottom 1e9
@@ -68,12 +72,14 @@ foreach layer {M2 M3 M4 M5 M6} {
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0
 set_global_routing_layer_adjustment M8 1.0
-pin_access
-# The overflow fell to 34 gcells in 50 rounds on the clock-tree top of run top-grt-5, and the
-# detailed router clears that much, so the global route may end with some left
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
-# the routed guides before repair, so that the clock arrivals can be read on them
-write_db $::env(TOP_BUILD)/grt_global.odb
+if {!$resume} {
+  pin_access
+  # The overflow fell to 34 gcells in 50 rounds on the clock-tree top of run top-grt-5, and the
+  # detailed router clears that much, so the global route may end with some left
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
+  # the routed guides before repair, so that the clock arrivals can be read on them
+  write_db $::env(TOP_BUILD)/grt_global.odb
+}
 
 # pin nets over the south row: M7 only
 proc low_pin_nets {} {
@@ -99,6 +105,19 @@ set low [low_pin_nets]
 puts "pin nets below M7 over the south row: [llength $low] [lrange $low 0 9]"
 
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# clock domain balance on global-route wires
+# The tree was balanced on placement estimates. The domains whose arrivals the routed wires
+# moved ahead of the rest get delay buffers, routed with the rest of the changes.
+source [file dirname [info script]]/top_balance.tcl
+set_propagated_clock [all_clocks]
+set balance_insertion [tile_insertion [lindex $corners 0]]
+set route_balance [balance_domains 1 2 clock_route_balance]
+puts "balance on global-route wires: $route_balance delay buffers"
+estimate_parasitics -global_routing
+report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

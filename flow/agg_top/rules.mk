@@ -48,7 +48,7 @@ TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_gates
 TOP_INPUTS_picture = scripts/top_picture.tcl
 TOP_INPUTS_cts = scripts/top_setup.tcl scripts/top_cts.tcl scripts/top_balance.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
-TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_hold.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
+TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_balance.tcl scripts/top_hold.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl
 # rounds of the detailed router; a first pass may stop early and leave violations counted
@@ -79,6 +79,8 @@ $(TOP_DIR)/synth.v: $(call top_stamp,synth)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(call top_stamp,floorplan)
 	$(call top_stage,top_floorplan,TOP_NETLIST=$<)
+	grep -v '^#' signoff/agg_top.bumps.toml | cmp - $(TOP_DIR)/bumps.toml || \
+	  { echo "the bump sources differ from signoff/agg_top.bumps.toml"; exit 1; }
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb $(call top_stamp,place)
 	$(call top_stage,top_place)
