@@ -354,6 +354,14 @@ same way. The top's tree is therefore balanced to the tile registers, with each 
 tile's measured insertion delay, so that these paths across the tile edge meet hold at FF and SS. The
 tile's port budgets cover the skew that remains.
 
+The tree has two branches from the clock port. One reaches the eight tile clock pins; the other the
+top's clock gates and ungated registers, behind a delay line common to all of them that makes up the
+insertion delay of the latest tile. A tree balanced against the tiles' insertion delay on one branch
+puts a delay chain into every gate's branch, and the router detours those chains through the spine.
+The top's domains are then balanced against one another by delay buffers ahead of their gates, once on
+placement estimates and again on global-route wires, and the tiles' registers 30 ps after the top's,
+which gives the paths out of the tiles their hold margin at FF.
+
 Timing budgets
 --------------
 
@@ -399,9 +407,9 @@ static IR drop                  3% per rail at 1.25 times the power of the peak 
 Timing results
 ~~~~~~~~~~~~~~
 
-The tile is routed and signed off. The top has had one pass to GDS and sign-off with its timing open. Setup is at SS
-and hold at FF (sign-off rows and the top's global route) or SS (earlier rows), with 5% on-chip
-variation and 30 ps setup uncertainty.
+The tile is routed and signed off. The top has had one pass to GDS and sign-off with its timing
+open, and a second global route. Setup is at SS and hold at FF (sign-off rows and the top's global
+route) or SS (earlier rows), with 5% on-chip variation and 30 ps setup uncertainty.
 
 =================== ========================================= ============ ========= ===========
 Run                 Stage                                     WNS (ps)     TNS (ps)  Hold (ps)
@@ -415,14 +423,15 @@ top-cts-10          top after its clock tree, placement       -13.3        -    
 top-grt-9           top after global-route repair and bulk    -241.0       -3,649.6  -57.8
                     hold buffers
 top-route-3         top sign-off, two router rounds           -350.1       -         -60.1
+top-grt-12          top after global-route balance, repair    -117.8       -1,471.5  -39.0
+                    and bulk hold buffers, branch tree
 =================== ========================================= ============ ========= ===========
 
-The top's clock tree was balanced on placement estimates, and on global-route wires its register
-arrivals spread over 178 ps at SS against 77 ps, because the router detours the chains of delay
-buffers through the crowded spine. The hold buffers that the spread calls for crowd the spine's
-south edge in turn, where the ingress pin nets reach their first registers, and pushed some of those
-nets onto long detours (record top-first-pass). The tree is therefore to be balanced on global-route
-wires before the top's timing can close.
+In the first pass the top's clock tree was balanced on one tree against the tiles' insertion delay,
+and on global-route wires its register arrivals spread over 178 ps at SS, because the router detours
+the chains of delay buffers through the crowded spine (record top-first-pass). With the two branches
+and the common delay line above, the spread on global-route wires is 89 ps at SS and 65 ps at FF, and
+41 port registers lie more than 30 ps from the mean at SS (record top-clock-branches).
 
 Floorplan
 ---------
