@@ -50,6 +50,10 @@ top-cts-12                       see record   clock tree   -103.9     -855.4    
 top-grt-11 (stopped)             see record   global route -          -            -          74        -     7,729 (own)
 top-cts-13                       see record   clock tree   -33.5      -690.5       +0.9       -         -     7,911 (own)
 top-grt-12                       see record   global route -117.8     -1,471.5     -39.0      74        -     8,929 (own)
+top-cts-14 (trial)               see record   clock tree   -54.2      -708.8       +3.0       -         -     7,854 (own)
+top-grt-13 (trial, stopped)      see record   global route -          -            -          64        -     7,854 (own)
+top-route-4 (two rounds), final  see record   final        -149.4     -4,681.0     -59.4      -         20,653 8,929 (own)
+top-route-4, sign-off parts      see record   sign-off     -122.2     -            -37.4      -         -     8,929 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Records
@@ -78,6 +82,7 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10) and ``agg_top-final.png`` (the
-top of top-route-3). The top's sign-off figures are in record ``top-first-pass.rst``. Hold figures of sign-off rows
+top of top-route-4). The top's sign-off figures are in records ``top-first-pass.rst`` and
+``top-clock-branches.rst``. Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.

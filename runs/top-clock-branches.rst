@@ -89,5 +89,57 @@ Open after these runs
 - The hold buffers are still 19,000 in all, most at the ingress registers and the tile skids.
 - The far tiles' scan outputs against their output budget.
 
+Detailed route and sign-off checks (top-route-4)
+------------------------------------------------
+
+top-grt-12's database was routed in detail with the router capped at two rounds
+(``TOP_ROUTE_ITERATIONS=1``, 46 and 59 minutes on 8 threads): 68,224 violations after the first
+round and 20,653 after the second (top-route-3: 67,058 after two). The final stage's extraction
+gives setup -149.4 ps and hold -59.4 ps, TNS -4,681.0 ps, in the flow's session of two corners.
+The GDS merges the tile's GDS of tile-final-5.
+
+Sign-off checks on it, in two runs with ``--only`` (``slack, clocks, electrical, parasitics,
+corners, routing, placement, structure, size, grid, design, levels`` and ``drc, lvs, ir``):
+
+=========== ========================================================================================
+Check       Result on top-route-4
+=========== ========================================================================================
+slack       open: output setup -122.2 ps at SS (``group_shown[8]`` to ``egr_data[38]``, 14 of 598
+            outputs), setup -84.3 ps (``egr_ready[0]`` into ``group_shown[10]``, 264 endpoints),
+            hold -37.4 ps at FF (``ing_data[1553]`` into a retime register, 232 endpoints), -17.9
+            ps at SS (6)
+electrical  open: slew over 320 ps at 1,914 pins at SS, worst 619 ps at the scan-enable pins of a
+            column skid; one output at 23.07 fF against 23.04
+lvs         open: 943 shorts from the router's open violations
+ir          within the limit: 1.67% on VDD and 1.73% on VSS (limit 1.8%), 199 mW with the tiles
+clocks      open: port-register skew 84.3 ps at SS (41 of 3,376 over 50 ps), 65.8 ps at TT and
+            54.4 ps at FF (5 over); clock-pin slew 134.2 ps at TT (50 pins over 60 ps)
+structure,  pass
+size,
+design,
+placement,
+grid,
+parasitics,
+corners
+=========== ========================================================================================
+
+Rows not given here had not ended when this record was written; the README's tables say which.
+Own checks on top-route-4: ``make flat-timing`` fails (setup -122.23 ps at SS, hold -37.36 ps at
+FF, top-to-tile hold -3.69 ps and tile-to-top hold -6.00 ps at FF, 40 unconstrained endpoints in
+func and capture); ``make layout-checks`` (13 of 13), ``make scan-shift-top`` (40 chains, 71,421
+flops), ``make four-state-top`` (from cycle 7), ``make scan-paths`` and ``make ir-instances``
+(worst u_tile1 VSS 2.708%) pass; the top's own cells reach 3.028% on VDD there.
+
+Trial top-cts-14 and top-grt-13 (stopped)
+-----------------------------------------
+
+A trial took every leaf buffer whose registers saw more than 70 ps of clock slew at SS to BUFx24
+(7 at the tree, 5 more on global-route wires) and read the constraints again after the balance on
+global-route wires. Its tree stage ended at -54.2 ps setup and +3.0 ps hold with 6,779 hold buffers
+(top-cts-13: -33.5 ps, +0.9 ps, 7,590), and its global route at 64 overflowing gcells and -201.4 ps
+setup before repair (top-grt-12: -293.7 ps at the same point). The slew repair that follows did not
+end in 20 minutes, where top-grt-12's took under one, and the run was stopped; the cause was not
+found, and the trial's changes are not in the flow.
+
 The runs were made from the working tree between ``3501a6b`` and the commit that adds this
 record; top-cts-13 ran without the bounds on a domain's own step, which top-grt-12's balance had.

@@ -7,16 +7,18 @@ and open groups carried across blocks, and emit partial groups (key, 32-bit sum,
 The top level (`agg_top`) retimes the 2,048-bit ingress from the south edge to the tiles and
 packs the tile outputs onto two egress streams of four groups a beat. There are no macros.
 
-![top after its first detailed route](runs/agg_top-final.png)
+![top after its second detailed route](runs/agg_top-final.png)
 
 The design as a whole is not signed off. The tile (`agg_tile`) is signed off: its whole sign-off
 run on tile-final-5 gives `SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87%
-utilization). The top (`agg_top`) has had a first pass to GDS (run top-route-3, its detailed
-route capped at two rounds) and a whole sign-off run on it, `SIGNOFF FAIL agg_top` with 18 checks passed (record
-`runs/top-first-pass.rst`), with its
-timing far from closed: on global-route wires its clock arrivals spread over 178 ps, and the bulk
-hold repair that follows crowds the spine, so setup misses by 350 ps and hold by 60 ps, and the
-router's 67,058 open violations give 1,155 shorts. The RTL is
+utilization), again in this checkout at `02077a9`. The top (`agg_top`) has been taken to GDS twice.
+The first pass (run top-route-3, record `runs/top-first-pass.rst`) had a whole sign-off run,
+`SIGNOFF FAIL agg_top` with 18 checks passed. The second (run top-route-4, record
+`runs/top-clock-branches.rst`) gives the tiles and the top's own registers clock branches of their
+own with a common delay line, which took the spread of the top's clock arrivals on global-route
+wires from 178 ps to 89 ps at SS. Its detailed route is capped at two rounds and leaves 20,653
+router violations (943 shorts at sign-off); the sign-off checks run on it so far give setup
+-122.2 ps at SS and hold -37.4 ps at FF, and static IR drop within its limit. The RTL is
 frozen at `00dd0ef` (specification, RTL freeze).
 The open items, with their figures, are in `signoff/pending`.
 
@@ -25,19 +27,20 @@ The open items, with their figures, are in `signoff/pending`.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271` |
-| clock at SS, top | 1.0 GHz, slack >= 0 | sign-off of the first pass: setup -350.1 ps (666 endpoints), hold -60.1 ps at FF (432 endpoints) (open) | top-route-3, record `top-first-pass.rst` |
+| clock at SS, top | 1.0 GHz, slack >= 0 | sign-off slack of top-route-4: setup -122.2 ps (output egr_data[38]; 264 internal endpoints, worst -84.3 ps), hold -37.4 ps at FF (232 endpoints) (open); first pass -350.1 ps and -60.1 ps | top-route-4 (sources of `e7f5ce9` except the tree stage's step bounds), record `top-clock-branches.rst` |
 | throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-5, `5649271` |
 | throughput, top | 64 rows per cycle | 64.000 | top bench workload run, `00dd0ef` |
 | latency, tile port to port | at most 18 cycles | 13 | sign-off bench of tile-final-5, `5649271` |
 | tile utilization | 52% | 51.87% (`make layout-checks`), 51.5% (sign-off cell area) | tile-final-5, `d646318` |
-| channels between tiles | at most 12 um | 11.394 um (`make layout-checks`) | top-route-3 |
-| die | about 2:1 | 543.294 x 291.330 um, 1.865:1 | top-route-3 |
-| SLVT share | at most 28% | tile 9.04%, top 1.05%, all 7.69% (`make layout-checks`) | tile-final-5, top-route-3 |
-| static IR drop, 1.25 times peak power | at most 3% per rail | per tile instance 2.723% worst (u_tile1 VSS, top 2.074% and tile 0.649%, `make ir-instances`); the top's own cells 3.405% on VDD (open) | tile-final-5, top-route-3 |
+| channels between tiles | at most 12 um | 11.394 um (`make layout-checks`) | top-route-4 |
+| die | about 2:1 | 543.294 x 291.330 um, 1.865:1 | top-route-4 |
+| SLVT share | at most 28% | tile 9.04%, top 1.31%, all 7.90% (`make layout-checks`) | tile-final-5, top-route-4 |
+| static IR drop, 1.25 times peak power | at most 3% per rail | per tile instance 2.708% worst (u_tile1 VSS, top 2.058% and tile 0.649%, `make ir-instances`); the top's own cells 3.028% on VDD (open) | tile-final-5, top-route-4 |
+| static IR drop, sign-off | at most 1.8% | 1.67% VDD, 1.73% VSS at 199 mW, fed at the bump array | `signoff ... --only ir` on top-route-4 |
 | DRC, LVS, routing, tile | clean | 0 beyond stock markers, clean, clean | sign-off of tile-final-5 |
 | cells, tile | 26,000 planned, 52,000 ceiling | 38,801 at synthesis, 40,892 routed | tile-final-5 |
-| cells, top's own logic | 15,000 planned, 30,000 ceiling | 25,021 without buffers, 66,434 with tree, repair and hold buffers | top-route-3 |
-| DRC, LVS, routing, top | clean | 67,058 router violations left after two rounds, 1,155 shorts at sign-off (open) | top-route-3 |
+| cells, top's own logic | 15,000 planned, 30,000 ceiling | 25,060 without buffers, 56,315 with tree, repair and hold buffers | top-route-4 |
+| DRC, LVS, routing, top | clean | 20,653 router violations left after two rounds, 943 shorts at sign-off (open) | top-route-4 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile passes, top passes with 1 survivor | signoff mutants, `133290f` and `00dd0ef` |
 | coverage | 90% lines and branches | tile and top pass, also in CI | signoff coverage |
 
@@ -46,12 +49,12 @@ The project's own checks and where they stand (figures from the runs named above
 | Check | Command | Result |
 |---|---|---|
 | scan shift, tile | `make scan-shift` | 4 chains, 7,440 flops pass on the tile of tile-final-5 |
-| scan shift, top | `make scan-shift-top` | 40 chains, 71,421 flops pass on the routed top of top-route-3 with tile-final-5 |
-| four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-5 passes (control outputs known from cycle 6); the routed top of top-route-3 passes (from cycle 7) |
-| scan_in loads behind its false path | `make scan-paths` | 40 top and 4 tile ports pass on the routed top of top-route-3 |
-| flat timing | `make flat-timing` | fails on top-route-3 with tile-final-5: setup -350.08 ps at SS, hold -60.14 ps, tile-to-top hold -22.37 ps at FF, 40 unconstrained endpoints in func and capture |
-| SLVT, utilization, channels, pins, layers, spine | `make layout-checks` | 13 of 13 pass on tile-final-5 and the routed top of top-route-3; widest spine cut 1,522 routed nets over 4,340 tracks (columns 2 to 3), 1,508 at the centre |
-| IR per instance at 1.25 times the power | `make ir-instances` | passes on top-route-3, worst u_tile1 VSS 2.723%; the top's own cells reach 3.405% |
+| scan shift, top | `make scan-shift-top` | 40 chains, 71,421 flops pass on the routed top of top-route-4 with tile-final-5 |
+| four-state, tile and top | `make four-state`, `make four-state-top` | the tile of tile-final-5 passes (control outputs known from cycle 6); the routed top of top-route-4 passes (from cycle 7) |
+| scan_in loads behind its false path | `make scan-paths` | 40 top and 4 tile ports pass on the routed top of top-route-4 |
+| flat timing | `make flat-timing` | fails on top-route-4 with tile-final-5: setup -122.23 ps at SS, hold -37.36 ps at FF, top-to-tile hold -3.69 ps and tile-to-top hold -6.00 ps at FF, 40 unconstrained endpoints in func and capture |
+| SLVT, utilization, channels, pins, layers, spine | `make layout-checks` | 13 of 13 pass on tile-final-5 and the routed top of top-route-4; widest spine cut 1,506 routed nets over 4,340 tracks (columns 2 to 3), 1,472 at the centre |
+| IR per instance at 1.25 times the power | `make ir-instances` | passes on top-route-4, worst u_tile1 VSS 2.708%; the top's own cells reach 3.028% |
 
 No SDC limits the slew of clock paths, so there is no clock-slew script; sign-off holds the
 clock-pin slew.
