@@ -112,9 +112,11 @@ electrical  open: slew over 320 ps at 1,914 pins at SS, worst 619 ps at the scan
             column skid; one output at 23.07 fF against 23.04
 lvs         open: 943 shorts from the router's open violations
 ir          within the limit: 1.67% on VDD and 1.73% on VSS (limit 1.8%), 199 mW with the tiles
+routing     open: 36 of 40 rule items fail, 19,224 markers (1,429,478 um of signal wire)
 clocks      open: port-register skew 84.3 ps at SS (41 of 3,376 over 50 ps), 65.8 ps at TT and
             54.4 ps at FF (5 over); clock-pin slew 134.2 ps at TT (50 pins over 60 ps)
 structure,  pass
+levels,
 size,
 design,
 placement,
@@ -123,12 +125,24 @@ parasitics,
 corners
 =========== ========================================================================================
 
-Rows not given here had not ended when this record was written; the README's tables say which.
+The drc deck had not ended when this record was written.
 Own checks on top-route-4: ``make flat-timing`` fails (setup -122.23 ps at SS, hold -37.36 ps at
 FF, top-to-tile hold -3.69 ps and tile-to-top hold -6.00 ps at FF, 40 unconstrained endpoints in
 func and capture); ``make layout-checks`` (13 of 13), ``make scan-shift-top`` (40 chains, 71,421
 flops), ``make four-state-top`` (from cycle 7), ``make scan-paths`` and ``make ir-instances``
 (worst u_tile1 VSS 2.708%) pass; the top's own cells reach 3.028% on VDD there.
+
+Causes read on top-route-4
+--------------------------
+
+- Setup: ``egr_ready`` reaches the ``group_shown`` state flops of both output buffers across
+  the spine, and the ``group_shown`` registers drive ``egr_data`` within the 0.5 ns output budget;
+  the far tiles' ``scan_out`` crosses 470 um of spine to the west pins within 0.4 ns.
+- Hold: the ingress bits into the retime registers at FF, where the bulk hold repair read the port
+  budget against the register nearest the mean of both corners together.
+- Slew: the scan-enable net of the column skids (619 ps), and the leaf clock nets above.
+- Routing: two router rounds leave 20,653 violations; the spine rows stand at 72%, 19,000 of
+  their cells hold buffers.
 
 Trial top-cts-14 and top-grt-13 (stopped)
 -----------------------------------------
