@@ -141,8 +141,9 @@ Causes read on top-route-4
 - Hold: the ingress bits into the retime registers at FF, where the bulk hold repair read the port
   budget against the register nearest the mean of both corners together.
 - Slew: the scan-enable net of the column skids (619 ps), and the leaf clock nets above.
-- Routing: two router rounds leave 20,653 violations; the spine rows stand at 72%, 19,000 of
-  their cells hold buffers.
+- Routing: two router rounds leave 20,653 violations in the spine, whose rows are filled to 22.4%
+  (8,928.6 um2 of cells and about 100 um2 of taps in 40,339.6 um2), 19,000 of the cells hold
+  buffers; the spine's widest cut carries 1,506 routed nets over 4,340 tracks.
 
 Trial top-cts-14 and top-grt-13 (stopped)
 -----------------------------------------

@@ -64,7 +64,7 @@ cells of the top's own logic     51,315               66,434 (25,021 without buf
 setup, SS                        -116.6 ps            -241.0 ps
 hold, FF                         -92.7 ps             -57.8 ps
 setup TNS                        -                    -3,649.6 ps
-utilization of the spine rows    -                    72%
+utilization of the spine rows    -                    24.3%
 ================================ ==================== ====================
 
 The chains took hold from -92.7 to -57.8 ps (``gen_column[2].u_column_skid.head_stored[29]`` to
@@ -89,8 +89,10 @@ rounds was stopped in its round 0 for time.
 The final stage (plain fillers, extraction, each corner with its own SPEF) took the routed top from
 tile-final-5's views on, whose abstract LEF is identical to that of tile-final-3. It reads setup
 -334.0 ps and hold -60.1 ps, setup TNS -19,980.1 ps, with 66,434 cells of the top's own logic
-(25,021 without buffers, 11,901 flops, 126 clock gates, 1.0% SLVT) and 72% of the spine rows
-filled. The GDS merges the tile-final-5 GDS (``runs/agg_top-final.png``).
+(25,021 without buffers, 11,901 flops, 126 clock gates, 1.0% SLVT) and 24.3% of the spine rows
+filled (9,709 um2 of cells and about 100 um2 of taps in 40,339.6 um2; the 72% that the stage's
+design-area report gives counts the tiles in the whole core, and was given here for the spine
+rows before). The GDS merges the tile-final-5 GDS (``runs/agg_top-final.png``).
 
 Sign-off
 --------
