@@ -189,7 +189,7 @@ sign-off bench at commit 3167014. Flow runs are named as in the runs table.
        valid bits while the head's clock gate stayed closed, so the pins showed the old beat in the first
        cycle with ``egr_valid`` low and a cleared buffer entry's data in the next.
      - medium
-     - The head's clock gate is enabled during reset and the head loads zero, so the pins are zero from
+     - The head's load select is on during reset and the head loads zero, so the pins are zero from
        the cycle in which ``egr_valid`` falls. Both readies reset low, so no beat is written in the first
        cycle after reset.
      - RTL ``agg_output_register`` (``head_enable`` and ``head_next``), its ``idle_zero`` assertion in

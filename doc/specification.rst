@@ -353,10 +353,13 @@ The output register in the port row takes the output buffer's head with the same
 register drives every egress pin straight from a flop, and ``egr_valid`` is its valid bit. The spare
 entry loads the offered beat in every cycle while it is free, and holds the beat that the registered
 ready has admitted while the head is held. When the head is free it loads the spare entry if that is
-valid and the offered beat otherwise, which is zero while none is offered. During reset the head's clock
-gates are open and it loads zero, even with the sink holding ``egr_ready`` low. The pins are therefore
-zero whenever ``egr_valid`` is low. ``egr_ready`` arrives 500 ps into the cycle and reaches only the head's clock gates
-and the state flops. The ready toward the output buffer is low while both entries are valid, and a ready
+valid and the offered beat otherwise, which is zero while none is offered. During reset the head's load
+select is on and it loads zero, even with the sink holding ``egr_ready`` low. The pins are therefore
+zero whenever ``egr_valid`` is low. ``egr_ready`` arrives 500 ps into the cycle and reaches only the head's load
+select and the state flops. The head has a load select on every bit in place of a clock gate, because a
+gate's enable is checked at the gate's own clock pin, which the tree clocks ahead of the head's registers
+by its leaf delay: with gates, ``egr_ready`` into their enables missed setup by 83.5 ps at SS at the tree
+stage (run top-cts-23). The ready toward the output buffer is low while both entries are valid, and a ready
 that is low admits no beat, so the spare entry never moves into the head in a cycle in which a beat is
 written.
 
@@ -382,7 +385,7 @@ delay of about 420 ps at FF and no common path between the reference register an
 an ingress register at the mean needs about 60 ps of hold delay behind its pin. Retime A is therefore
 balanced about 20 ps before the mean, every ingress port buffer is the kit's slowest hold buffer
 (HB4xp67, about 30 ps at FF), and the output registers stay at the mean, where the egress outputs keep
-about 45 ps of hold and ``egr_ready`` has the most time into the head's clock gates. The port row's
+about 45 ps of hold and ``egr_ready`` has the most time into the head's load select. The port row's
 trunk is a chain of buffers about 50 um apart from the foot of the spine down the west margin and along
 the row to its middle. Repeated wires of about 200 um had made the row 17.5 ps later against the mean
 at FF than at SS, because their delay barely moves between corners (record top-port-row). The tiles'

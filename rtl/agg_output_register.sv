@@ -14,7 +14,6 @@ module agg_output_register #(
 
   logic             head_free;
   logic             head_enable;
-  logic             head_clk;
   logic [WIDTH-1:0] head_next;
   logic             spare_valid;
   logic             spare_enable;
@@ -25,7 +24,10 @@ module agg_output_register #(
 
   // The head register drives the pins, and the spare entry takes the beat that the registered
   // ready has already admitted while the head is held. The pop comes from egr_ready late in the
-  // cycle and reaches only the head's clock gate and the state flops.
+  // cycle and reaches only the head's load select and the state flops. The head has a load select
+  // in place of a clock gate: a gate's enable is checked at the gate's own clock pin, which the
+  // tree clocks ahead of the head's registers by its leaf delay, and so the pop had about 150 ps
+  // less than into the registers themselves.
 
   // occupancy
   // the spare entry is valid only while the head is, and ready is low while both are, so no
@@ -65,15 +67,10 @@ module agg_output_register #(
   assign head_enable = head_free | reset;
   assign head_next = reset ? '0 : spare_valid ? spare_stored : write_data;
 
-  agg_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= head_next;
+  always_ff @(posedge clk) begin
+    if (head_enable) begin
+      head_data <= head_next;
+    end
   end
 
   // invariants

@@ -17,7 +17,7 @@ set balance_tile_lead 30.0
 
 # Retime A is balanced ahead of the port row's other registers, which takes hold off the
 # ingress inputs and leaves the output registers at the mean, where the egress outputs keep
-# about 45 ps of hold at FF and egr_ready has the most time into the head's clock gates (runs
+# about 45 ps of hold at FF and egr_ready has the most time into the head's load select (runs
 # top-cts-15 and top-cts-20). A lead of 40 ps put retime A 32 ps before the mean at SS and 19 ps
 # at FF, past the 30 ps window at SS (run top-cts-21).
 set balance_port_lead 30.0

@@ -1,5 +1,5 @@
 # clock gate copies for banks that span the spine
-# A retime A bank or an output head bank lies along the whole south edge, and the tree under a
+# A retime A bank or an output spare bank lies along the whole south edge, and the tree under a
 # single gate spread its registers' clock over 80 to 160 ps at the slow corner. Such a gate is
 # copied so that each copy drives the registers of one stretch of about 70 um; every copy has
 # the gate's own clock, enable and test enable.
