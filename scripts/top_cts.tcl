@@ -191,6 +191,9 @@ write_db $::env(TOP_BUILD)/cts_balanced.odb
 # timing repair at the slow and fast corners
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+source [file dirname [info script]]/top_lift.tcl
+lift_port_row_buffers
+estimate_parasitics -placement
 source [file dirname [info script]]/top_hold.tcl
 bulk_hold 5 20
 detailed_placement

@@ -37,6 +37,26 @@ if {!$resume} {
     }
   }
   puts "double spacing taken off $leaf_nets leaf clock nets"
+
+  # In the port row the gates' copies of retime A and of the output register lie side by side, and
+  # with double spacing on their nets the router gave it up on one net a round and started its
+  # rounds again, so that it did not end in 52 rounds (run top-grt-15). The row's clock nets are
+  # routed at single spacing from the start.
+  set port_top [expr {13.0 * $dbu}]
+  set row_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[lindex [[$iterm getInst] getLocation] 1] < $port_top} {
+        $net setNonDefaultRule NULL
+        incr row_nets
+        break
+      }
+    }
+  }
+  puts "double spacing taken off $row_nets clock nets in the port row"
 }
 
 # the south row, from the tiles
@@ -59,11 +79,19 @@ set row_top [expr {$row_top - $edge}]
 
 # Over the south row the tiles own M1 to M6, and the pin nets cross it on M7. The tile abstract
 # blocks those layers, yet the router still assigned pin nets to M3 and M5 there, so their
-# capacity over the whole row is taken away outright.
-set row_region [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns $row_bottom] \
-  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $row_top]]
-foreach layer {M2 M3 M4 M5 M6} {
-  set_global_routing_region_adjustment $row_region -layer $layer -adjustment 1.0
+# capacity over each tile of the row is taken away outright. The channels between the tiles
+# keep every layer: the router halves M7 over the tiles, as a layer above an obstructed one that
+# needs wide vias, and with the channels' lower layers taken too the nets across the row
+# overflowed M7 over the middle tiles by one track in 10,000 gcells (probe on top-cts-23).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "agg_tile" && [$inst getOrient] eq "R0"} {
+    set box [$inst getBBox]
+    set tile_region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $row_bottom] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns $row_top]]
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $tile_region -layer $layer -adjustment 1.0
+    }
+  }
 }
 
 # global route
@@ -130,6 +158,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 # short of hold in run top-grt-7 (scripts/top_hold.tcl)
 source [file dirname [info script]]/top_hold.tcl
 global_route -start_incremental
+source [file dirname [info script]]/top_lift.tcl
+lift_port_row_buffers
+estimate_parasitics -placement
 bulk_hold 5 20
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose

@@ -286,8 +286,49 @@ foreach entry [lsort -real -index 0 $port_buffers] {
   incr index
 }
 
-# every other port-row cell at the mean of its placed neighbours, over a few passes
+# every other port-row cell at the mean of its placed loads, from the registers back through
+# their logic, so that a register's own select stands beside it. The head's select of an output
+# register took the mean of all its neighbours before, among them the shared load enable from the
+# middle of the row, and stood up to 195 um from its register (run top-cts-24).
 set pending [lmap inst [dict keys $port_cells] {expr {[dict exists $located $inst] ? [continue] : $inst}}]
+set moved 1
+while {$moved && [llength $pending]} {
+  set moved 0
+  set later {}
+  foreach inst $pending {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set neighbour [$load getInst]
+        if {[$load isInputSignal] && [dict exists $located $neighbour]} {
+          lassign [dict get $located $neighbour] load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      lappend later $inst
+      continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$row_height * round($y / $count / $row_height)}]
+    put $inst $x $y
+    dict set located $inst [list $x $y]
+    lappend placed $inst
+    set moved 1
+  }
+  set pending $later
+}
+
+# the rest at the mean of its placed neighbours, over a few passes
 for {set pass 0} {$pass < 6 && [llength $pending]} {incr pass} {
   set later {}
   foreach inst $pending {
@@ -374,44 +415,17 @@ source [file dirname [info script]]/top_stitch.tcl
 source [file dirname [info script]]/top_scan_enable.tcl
 estimate_parasitics -placement
 
-# electrical and timing repair at the slow corner, then legalisation
+# electrical and timing repair at the slow corner, with the port row's wide nets built again
+# (scripts/top_fanout.tcl), then legalisation
 repair_design
+source [file dirname [info script]]/top_fanout.tcl
+fanout_rebuild
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
-# The repairs buffer the long wires from the port row into the spine along a Steiner tree that
-# runs its horizontal leg in the port row, so their buffers stood in the row and their wires ran
-# along it. A repair buffer in the port row with a pin in the spine goes up to the foot of the
-# spine at the same x, which puts that leg in the spine.
-proc spine_pins {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[lindex [[$other getInst] getLocation] 1] >= round($::spine_bottom * [[ord::get_db_block] getDbUnitsPerMicron])} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set lifted 0
-foreach inst [$block getInsts] {
-  if {[dict exists $port_cells $inst] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[string match scan_enable* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {$y < round($port_top * $dbu) && [spine_pins $inst]} {
-    $inst setLocation $x [expr {round($spine_bottom * $dbu)}]
-    incr lifted
-  }
-}
-puts "repair buffers lifted from the port row into the spine: $lifted"
+# repair buffers whose chains reach the spine go up into it (scripts/top_lift.tcl)
+source [file dirname [info script]]/top_lift.tcl
+lift_port_row_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
