@@ -149,9 +149,11 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair with routed wires
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+# No electrical or setup repair here: on global-route wires the resizer routes the changed nets
+# again for every repeater it adds, and at 55,000 nets repair_design had not reported its first
+# step after 45 minutes (run top-grt-17). The setup and electrical repairs are made on the
+# extracted routed wires by the ECO stage (scripts/top_eco.tcl); this stage balances the clock
+# domains and repairs hold in bulk.
 
 # hold
 # The clock arrivals on global-route wires spread over 178 ps at SS, and 5,511 endpoints were

@@ -96,8 +96,9 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb $(call top_stamp,picture)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(call top_stamp,cts)
 	$(call top_stage,top_cts,TOP_CORNERS="SS FF")
 
+# TOP_GRT_RESUME=1 takes the stage up again after its global route, from grt_global.odb
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb $(call top_stamp,grt)
-	$(call top_stage,top_grt,TOP_CORNERS="SS FF")
+	$(call top_stage,top_grt,TOP_CORNERS="SS FF" $(if $(TOP_GRT_RESUME),TOP_GRT_RESUME=$(TOP_GRT_RESUME)))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call top_stamp,route)
 	$(call top_stage,top_route,TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))

@@ -1,0 +1,103 @@
+Top: the global route of the port row top
+==========================================
+
+The global routes top-grt-14 and top-grt-15 of the port row top did not end. This record reads
+why, from probes on the tree-stage database of top-cts-23 (commit ``b4b68ab``), and the changes
+that followed. A probe is ``global_route`` alone, with the stage's layer and region settings,
+a set number of rounds and a congestion report; it repairs nothing. Overflow is the router's
+total over all layers, from its final congestion report.
+
+Why the route did not end
+-------------------------
+
+The router gave up double spacing on one clock net in the port row at a time and then began
+its rounds again, and so never ended (``GRT-0273``, 3 nets in top-grt-15, 89 in a probe of 3
+rounds a try). The clock nets of the port row's gate copies lie side by side along the row.
+
+With double spacing taken off the port row's clock nets before the route (probe 1), the rounds
+ran through, and 10 of them left 15,124 of overflow, nearly all vertical over the two middle
+tiles of the south row: 7,278 gcells with a capacity of 4 and a usage of 5. Over a tile the
+router counts M7 at half its tracks, because M7 lies above the tile's obstruction on M6 and its
+via down is wide (``adjustTransitionLayers`` in OpenROAD's global router: a layer whose default
+via is wider than 0.8 of its pitch gets half its capacity over an obstruction of the layer below).
+The stage also took M2 to M6 away across the whole width of the south row, the channels
+included, so that the nets between the port row and the spine had M7 alone, at half, over 500
+of the row's 543 um.
+
+With the region over the four tiles only and the channels keeping every layer (probe 2, 10
+rounds), the overflow fell to 5,668, nearly all horizontal, in the port row and over the tile
+edge beside the third channel (x 360 um to 440 um, y 0 to 40 um). Each channel then carried
+about 550 of the vertical wires at y = 60 um, against 40 to 90 for each 20 um over the tiles.
+Taking 60% of the port row's horizontal layers away as well (probe 3) gave 166,579: the row
+needs its horizontal tracks.
+
+Of the 727 global-route wires that cross x = 420 um inside the port row, 123 are nets of wire
+buffers from repair with both ends in the row, 82 of wire buffers fed from the spine, 70 of
+placement buffers and 25 of wire buffers into the spine: buffer chains between the port row and
+the spine whose horizontal legs run in the row. The lifting of placement (run top-place-16) moved
+only a buffer with a pin in the spine, so the rest of such a chain stayed in the row, and the tree
+stage's repairs added more.
+
+Changes
+-------
+
+- ``scripts/top_grt.tcl``: double spacing taken off every clock net with a pin in the port row;
+  M2 to M6 taken away over each tile of the south row only, the channels keep every layer.
+- ``scripts/top_lift.tcl``: after the repairs of placement, the tree stage and the global route,
+  a repair buffer in the port row whose chain of buffers ends at a cell in the spine goes up to
+  the foot of the spine at the same x. Port, hold, clock and scan enable buffers stay.
+
+Result
+------
+
+A probe of 10 rounds on the tree stage of top-cts-27, with both changes and the rebuilt wide
+nets, left an overflow of 4 (two gcells of M6 in the spine), against 5,668 for the same probe on
+top-cts-23. The stage's own global route top-grt-17 on top-cts-27 ended with no overflow at all,
+and no pin net below M7 over the south row.
+
+Probes
+------
+
+======= ============================================================== ======== =========
+Probe   Settings (on top-cts-23)                                       Rounds   Overflow
+======= ============================================================== ======== =========
+1       double spacing off in the port row, M2 to M6 off across the     10       15,124
+        row's whole width as in top-grt-15
+2       as 1, M2 to M6 off over the tiles only                          10       5,668
+3       as 2, the port row's M2, M4 and M6 at 0.6 adjustment            10       166,579
+4       as 2                                                            40       stopped
+                                                                                 after 24
+5       as 2, on top-cts-27                                             10       4
+======= ============================================================== ======== =========
+
+The output register's head
+--------------------------
+
+The tree stage of top-cts-23 missed setup by 83.5 ps from ``egr_ready`` into the enables of the
+head's clock gate copies, which the tree clocks about 150 ps ahead of the head's registers. The
+head now has a load select on every bit instead (commit ``58441cc``; top function checks pass).
+That moved the miss to the select's own distribution: the port row's logic was placed at the mean
+of all its neighbours, so a register's select could stand 195 um away from it, and with the
+selects beside their registers (placement at the mean of the loads, from the registers back) the
+repairs still left the select of each stream as chains of wire buffers along the row with
+stretches of up to 70 ps unbuffered. ``scripts/top_fanout.tcl`` builds the six wide nets of the
+output registers again: a buffer for every 40 um of loads on a trunk of buffers 60 um apart.
+
+=============== ==================================================== ============ ===========
+Run             What it tried                                        Setup (ps)   Hold bufs
+=============== ==================================================== ============ ===========
+top-synth-5     the head's load select (``58441cc``)                 -            -
+top-place-17    as top-place-16                                      -184.6       -
+top-cts-24      tree of top-cts-23                                   -183.8       5,723
+top-place-18    port row logic at the mean of its loads              -280.1       -
+top-cts-25      as top-cts-24                                        -302.0       5,476
+top-place-19    buffer chains lifted out of the port row             -280.1       -
+top-cts-26      as top-cts-24, lifting after the tree's repairs      -301.8       5,227
+top-place-20    the wide nets built again                            -0.9         -
+top-cts-27      as top-cts-26                                        +6.4         5,292
+=============== ==================================================== ============ ===========
+
+Setup is the worst at SS on placement estimates after the stage's repairs (ideal clocks at
+placement), in top-place-17 to top-cts-26 every one of them ``egr_ready`` into a head register's
+select. Hold after the tree's bulk repair is -2.6 ps in top-cts-27. On the placement of top-place-19 the rebuilt wide
+nets alone took it from -280.1 ps to -14.8 ps, before any repair.
