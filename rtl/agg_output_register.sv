@@ -9,7 +9,7 @@ module agg_output_register #(
   output logic             ready,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  input  logic             pop
+  input  logic             sink_ready
 );
 
   logic             head_free;
@@ -21,18 +21,23 @@ module agg_output_register #(
   logic [WIDTH-1:0] spare_stored;
   logic             head_valid_next;
   logic             spare_valid_next;
+  logic             pop;
 
   // The head register drives the pins, and the spare entry takes the beat that the registered
-  // ready has already admitted while the head is held. The pop comes from egr_ready late in the
-  // cycle and reaches only the head's load select and the state flops. The head has a load select
-  // in place of a clock gate: a gate's enable is checked at the gate's own clock pin, which the
-  // tree clocks ahead of the head's registers by its leaf delay, and so the pop had about 150 ps
-  // less than into the registers themselves.
+  // ready has already admitted while the head is held. The sink's ready comes from egr_ready late
+  // in the cycle and reaches only the head's load select and the state flops. The head is free
+  // when it is empty or popped, which is when it is empty or the sink is ready, so the select
+  // takes the sink's ready straight from its pin: formed from the pop, it had two more gates
+  // between the pin and the select's trunk (85 ps at SS in run top-grt-17). The head has a load
+  // select in place of a clock gate: a gate's enable is checked at the gate's own clock pin, which
+  // the tree clocks ahead of the head's registers by its leaf delay, and so egr_ready had about
+  // 150 ps less than into the registers themselves.
 
   // occupancy
   // the spare entry is valid only while the head is, and ready is low while both are, so no
   // beat is written in a cycle in which the spare entry moves into the head
-  assign head_free = ~head_valid | pop;
+  assign pop = head_valid & sink_ready;
+  assign head_free = ~head_valid | sink_ready;
   assign head_valid_next = head_free ? (spare_valid | write) : 1'b1;
   assign spare_valid_next = ~head_free & (spare_valid | write);
 
@@ -77,7 +82,7 @@ module agg_output_register #(
   write_when_ready: assert property (@(posedge clk) disable iff (reset) !(write && !ready));
   spare_behind_head: assert property (@(posedge clk) disable iff (reset) !(spare_valid && !head_valid));
   ready_not_full: assert property (@(posedge clk) disable iff (reset) !(ready && head_valid && spare_valid));
-  pop_not_empty: assert property (@(posedge clk) disable iff (reset) !(pop && !head_valid));
+  free_when_popped: assert property (@(posedge clk) disable iff (reset) head_free == (!head_valid || pop));
   idle_zero: assert property (@(posedge clk) disable iff (reset) head_valid || head_data == '0);
 
 endmodule

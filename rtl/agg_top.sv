@@ -78,7 +78,6 @@ module agg_top
   logic [STREAMS-1:0][OUTPUT_BEAT_WIDTH-1:0]           buffer_data;
   logic [STREAMS-1:0]                                  buffer_pop;
   logic [STREAMS-1:0]                                  register_ready;
-  logic [STREAMS-1:0]                                  output_pop;
   logic [STREAMS-1:0][SLOTS-1:0]                       output_slot_valid;
   logic [STREAMS-1:0][SLOTS-1:0]                       output_column;
   logic [STREAMS-1:0][SLOTS-1:0][COLUMN_RECORD_WIDTH-1:0] output_record;
@@ -253,8 +252,6 @@ module agg_top
       .pop        (buffer_pop[e])
     );
 
-    assign output_pop[e] = egr_valid[e] & egr_ready[e];
-
     agg_output_register #(
       .WIDTH (OUTPUT_BEAT_WIDTH)
     ) u_output_register (
@@ -266,7 +263,7 @@ module agg_top
       .ready      (register_ready[e]),
       .head_valid (egr_valid[e]),
       .head_data  ({output_slot_valid[e], output_column[e], output_record[e]}),
-      .pop        (output_pop[e])
+      .sink_ready (egr_ready[e])
     );
 
     // pins, tile index {row, stream, column low}, zero in empty slots

@@ -70,6 +70,15 @@ top-cts-22                       ``eaf19d5``  clock tree   -83.2      -576.2    
 top-grt-15 (stopped)             ``eaf19d5``  global route -          -            -          no conv.  -     9,698 (own)
 top-place-16                     ``b4b68ab``  placement    +5.7       0            +12.7      -         -     8,525 (own)
 top-cts-23                       ``b4b68ab``  clock tree   -83.5      -591.0       +3.3       -         -     9,585 (own)
+top-place-17                     ``58441cc``  placement    -184.6     -17,697      +18.2      -         -     8,389 (own)
+top-cts-24                       ``58441cc``  clock tree   -183.8     -35,211      -11.6      -         -     9,581 (own)
+top-place-18 (trial)             see record   placement    -280.1     -22,632      +25.9      -         -     8,330 (own)
+top-cts-25 (trial)               see record   clock tree   -302.0     -41,279      -4.1       -         -     9,506 (own)
+top-place-19 (trial)             see record   placement    -280.1     -22,607      +25.9      -         -     8,330 (own)
+top-cts-26 (trial)               see record   clock tree   -301.8     -36,953      -4.3       -         -     9,476 (own)
+top-grt-16 (trial, stopped)      see record   global route -          -            -          -         -     9,476 (own)
+top-place-20                     ``e08df28``  placement    -0.9       -1.9         +25.9      -         -     8,304 (own)
+top-cts-27                       ``e08df28``  clock tree   +6.4       0            -2.6       -         -     9,452 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -84,6 +93,8 @@ top-cts-20 (trial)  4,048        -                as above
 top-cts-21 (trial)  4,200        -                as above
 top-cts-22          4,820        not reached      ingress into retime A (1,727), tile egress (1,717)
 top-cts-23          4,799        -                as top-cts-22
+top-cts-24          5,723        -                ingress into retime A (2,048, -44.1), tile egress (2,260)
+top-cts-27          5,292        -                ingress into retime A (2,048, -41.9), tile egress (1,870)
 =================== ============ ================ ====================================================
 
 Records

@@ -149,23 +149,29 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# No electrical or setup repair here: on global-route wires the resizer routes the changed nets
-# again for every repeater it adds, and at 55,000 nets repair_design had not reported its first
-# step after 45 minutes (run top-grt-17). The setup and electrical repairs are made on the
-# extracted routed wires by the ECO stage (scripts/top_eco.tcl); this stage balances the clock
-# domains and repairs hold in bulk.
+# repair with routed wires
+# Within an incremental route the resizer routes only its changed nets when it next reads their
+# wires. Outside one, it ran the whole router again for every repeater, and repair_design had not
+# reported its first step after 45 minutes (run top-grt-17); within one it took 534 s on 4 threads.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+source [file dirname [info script]]/top_lift.tcl
+lift_port_row_buffers
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # hold
 # The clock arrivals on global-route wires spread over 178 ps at SS, and 5,511 endpoints were
 # short of hold in run top-grt-7 (scripts/top_hold.tcl)
 source [file dirname [info script]]/top_hold.tcl
 global_route -start_incremental
-source [file dirname [info script]]/top_lift.tcl
-lift_port_row_buffers
-estimate_parasitics -placement
 bulk_hold 5 20
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_hold.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
