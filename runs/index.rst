@@ -79,6 +79,7 @@ top-cts-26 (trial)               see record   clock tree   -301.8     -36,953   
 top-grt-16 (trial, stopped)      see record   global route -          -            -          -         -     9,476 (own)
 top-place-20                     ``e08df28``  placement    -0.9       -1.9         +25.9      -         -     8,304 (own)
 top-cts-27                       ``e08df28``  clock tree   +6.4       0            -2.6       -         -     9,452 (own)
+top-grt-17                       see record   global route -36.6      -            -19.0      0         -     10,179 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -95,6 +96,7 @@ top-cts-22          4,820        not reached      ingress into retime A (1,727),
 top-cts-23          4,799        -                as top-cts-22
 top-cts-24          5,723        -                ingress into retime A (2,048, -44.1), tile egress (2,260)
 top-cts-27          5,292        -                ingress into retime A (2,048, -41.9), tile egress (1,870)
+top-grt-17          5,292        1,815            as top-cts-27
 =================== ============ ================ ====================================================
 
 Records
@@ -116,6 +118,7 @@ Record                              What it decided
 ``top-first-pass.rst``              the top's clock spread on global-route wires; hold in bulk
 ``top-clock-branches.rst``          separate clock branches, a common delay line, ICGx3 gates
 ``top-port-row.rst``                the port row, the output register, the port row's trunk, hold classes
+``top-global-route.rst``            the port row top's global route to no overflow; the heads' select; hold
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);

@@ -52,8 +52,39 @@ Result
 
 A probe of 10 rounds on the tree stage of top-cts-27, with both changes and the rebuilt wide
 nets, left an overflow of 4 (two gcells of M6 in the spine), against 5,668 for the same probe on
-top-cts-23. The stage's own global route top-grt-17 on top-cts-27 ended with no overflow at all,
-and no pin net below M7 over the south row.
+top-cts-23. The stage's own global route top-grt-17 on top-cts-27 (stage script of ``e08df28``)
+ended with no overflow at all, and no pin net below M7 over the south row.
+
+Its repairs on global-route wires first ran outside an incremental route, where the resizer ran
+the whole router again for every repeater; repair_design had not reported its first step after
+45 minutes and the stage was stopped. Taken up again from the saved global route, with the
+repairs inside ``global_route -start_incremental`` and ``-end_incremental`` (stage script as
+committed in ``13d1276``), the stage took about 20 minutes:
+
+=========================================== ============ ============ ==========
+Step of top-grt-17                          Setup (ps)   Hold (ps)    Overflow
+=========================================== ============ ============ ==========
+global route                                -167.3       -47.8        0
+clock domains balanced (342 buffers)        -168.0       -40.6        -
+repair_design (2,202 buffers, 1,443 nets)   -            -            -
+repair_timing                               -44.9        -            -
+lift (243 buffers), incremental route       -33.8        -40.6        0
+hold in bulk (1,815 buffers), route         -36.6        -19.0        0
+=========================================== ============ ============ ==========
+
+Setup is at SS and hold the worse of SS and FF, on global-route wires. The 247 endpoints left
+short of setup are all ``egr_ready`` into the output heads. Of the worst path, 112 ps lie between
+the reference register's late clock (782.3 ps) and the head's early one (670.4 ps), about 72 ps
+of them the 5% derates and 40 ps by which the head is clocked ahead of the reference on
+global-route wires; 85 ps are the two gates that formed the select from the pop, and 200 ps the
+select's trunk. The head now takes the sink's ready straight
+from its pin (commit ``13d1276``); that top is built again as top-place-21 onward. The 13 hold
+endpoints left are those whose setup slack cut their chains short.
+
+The detailed route of top-grt-17 first stopped on the router's M8 stubs at the pins (DRT-0155),
+which ``scripts/top_route.tcl`` now takes out. It was then started as a trial at -36.6 ps, outside
+the 20 ps that the closure asks for before a detailed route, to see whether the router converges
+on the new floorplan.
 
 Probes
 ------
@@ -101,3 +132,31 @@ Setup is the worst at SS on placement estimates after the stage's repairs (ideal
 placement), in top-place-17 to top-cts-26 every one of them ``egr_ready`` into a head register's
 select. Hold after the tree's bulk repair is -2.6 ps in top-cts-27. On the placement of top-place-19 the rebuilt wide
 nets alone took it from -280.1 ps to -14.8 ps, before any repair.
+
+Hold buffers
+------------
+
+The tree stage of top-cts-27 needs 5,292 hold buffers, and its global route 1,815 more. Before
+repair at FF the largest class is the ingress into retime A, all 2,048 data bits, worst -41.9 ps.
+One such path at FF (``ing_data[100]`` into ``gen_tile[0].u_retime_pin.block_stored[100]``, read
+on the tree-stage database of top-cts-27 before its hold repair):
+
+=========================================================== ==========
+Part                                                         ps
+=========================================================== ==========
+input delay: the reference register's clock, early            385.8
+(a column skid register in the spine; common path 31.7 ps)
+port buffer HB4xp67                                           +35.5
+data at retime A                                              422.2
+retime A's clock, late                                        448.0
+hold uncertainty and the register's hold time                 +13.6
+slack                                                         -39.4
+=========================================================== ==========
+
+The port budgets count from the registers' mean clock arrival, and the sign-off command's
+reference is a register of the spine, so the 5% derates fall on nearly all of the roughly 410 ps
+of insertion at FF on both sides, about 40 ps, with no common path to take back. Every ingress bit
+therefore needs about two HB4xp67 after its port buffer, some 4,000 buffers for this class alone,
+and the target of fewer than 4,000 hold buffers is not met by the tree as it stands. The tile
+egress into the skids (about 1,870 endpoints, worst -13.8 ps) has the same cause across the tile
+edge.

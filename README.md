@@ -18,18 +18,24 @@ top-route-4. Its slack report (setup -122.2 ps from the output buffer's select t
 -84.3 ps from `egr_ready`) led to an RTL change after freeze at `92b114e`: an output register at
 the egress pins and a register at the end of every scan chain beside the west pins. The top now
 has a port row of 48 cell rows under the south row for its port registers, and the port row's
-clock comes on a trunk of buffers of its own (record `runs/top-port-row.rst`). That top is built
-through its clock tree (top-cts-22, top-cts-23); its global route (top-grt-15) had not converged in
-the middle of the port row after 50 rounds and was stopped, so it has no detailed route yet. The open items, with their figures, are in `signoff/pending`.
+clock comes on a trunk of buffers of its own (record `runs/top-port-row.rst`). Its global route
+now ends with no overflow (top-grt-17 on top-cts-27, record `runs/top-global-route.rst`): the
+router no longer gives up double spacing net by net in the port row, the channels between the
+tiles keep every layer, repair buffers between the port row and the spine stand in the spine,
+and the output heads' wide select and reset nets are built as trees. The output head loads
+through a select instead of a clock gate and takes `egr_ready` straight from its pin (RTL changes
+`58441cc` and `13d1276`, named to the tree-stage and global-route slack reports). At global route
+setup is -36.6 ps at SS (247 endpoints, all `egr_ready` into the heads) and hold -19.0 ps at FF;
+the top has no detailed route of this design yet. The open items, with their figures, are in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271` |
-| clock at SS, top | 1.0 GHz, slack >= 0 | before the port row, sign-off slack of top-route-4: setup -122.2 ps (output egr_data[38]; 264 internal endpoints, worst -84.3 ps), hold -37.4 ps at FF (232 endpoints) (open); first pass -350.1 ps and -60.1 ps | top-route-4 (sources of `e7f5ce9` except the tree stage's step bounds), record `top-clock-branches.rst` |
-| hold buffers, top | fewer than 4,000 | 4,820 at the tree stage (ingress into retime A 1,727 endpoints, tile egress into the skids 1,717), more at global route (open) | top-cts-22, `eaf19d5`, record `top-port-row.rst` |
-| port registers from the mean | within 30 ps at every corner | retime A 27.8 ps before the mean at SS (earliest 39.8 ps, open) and 19.7 ps at FF; output registers +8.6 ps at SS and +1.0 ps at FF, placement estimates | top-cts-22 |
+| clock at SS, top | 1.0 GHz, slack >= 0 | global route of top-grt-17 (0 overflow): setup -36.6 ps (247 endpoints, `egr_ready` into the output heads), hold -19.0 ps at FF (13 endpoints); before the port row, sign-off slack of top-route-4: setup -122.2 ps, hold -37.4 ps at FF (open) | top-grt-17 (global route by the stage of `e08df28`, repairs by that of `13d1276`), record `top-global-route.rst` |
+| hold buffers, top | fewer than 4,000 | 7,107: 5,292 at the tree stage and 1,815 at global route; ingress into retime A (2,048 endpoints, -41.9 ps at FF before repair, about two a bit), tile egress into the skids (about 1,870) (open) | top-cts-27 and top-grt-17, `e08df28`, record `top-global-route.rst` |
+| port registers from the mean | within 30 ps at every corner | on global-route wires (`make top-clocks`): -37.1 ps to +36.0 ps at SS, 113 of 2,733 beyond 30 ps; -25.6 ps to +31.5 ps at FF and -26.0 ps to +31.0 ps at TT, 1 beyond each (open) | top-grt-17 |
 | throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-5, `5649271` |
 | throughput, top | 64 rows per cycle | 64.000 | top bench workload run, `00dd0ef` |
 | latency, tile port to port | at most 18 cycles | 13 | sign-off bench of tile-final-5, `5649271` |
