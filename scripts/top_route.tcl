@@ -11,9 +11,10 @@ file mkdir $reports
 # The global router names M8 as its top layer with no capacity (scripts/top_grt.tcl), and still
 # gives each pin on M7 a guide on M8 in the pin's own gcell, which the detailed router refuses
 # outside M2 to M7 (DRT-0155 on top-grt-17: 1,915 such guides, all at pins). Those stubs are
-# taken out; a guide on M8 across more than one gcell would be a route there and stops the stage.
+# taken out; a guide on M8 longer than a gcell (0.57 um, 0.654 um at the east edge) would be a
+# route there and stops the stage.
 set block [ord::get_db_block]
-set gcell [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set gcell [expr {round(0.9 * [$block getDbUnitsPerMicron])}]
 set stubs 0
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
