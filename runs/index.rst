@@ -80,6 +80,9 @@ top-grt-16 (trial, stopped)      see record   global route -          -         
 top-place-20                     ``e08df28``  placement    -0.9       -1.9         +25.9      -         -     8,304 (own)
 top-cts-27                       ``e08df28``  clock tree   +6.4       0            -2.6       -         -     9,452 (own)
 top-grt-17                       see record   global route -36.6      -            -19.0      0         -     10,179 (own)
+top-place-21                     ``13d1276``  placement    -0.7       -1.4         +17.7      -         -     8,299 (own)
+top-cts-28                       ``13d1276``  clock tree   -37.7      -195.1       -1.5       -         -     9,522 (own)
+top-grt-18                       see record   global route -19.6      -            -0.7       0         -     10,060 (own)
 ================================ ============ ============ ========== ============ ========== ========= ===== ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -97,6 +100,7 @@ top-cts-23          4,799        -                as top-cts-22
 top-cts-24          5,723        -                ingress into retime A (2,048, -44.1), tile egress (2,260)
 top-cts-27          5,292        -                ingress into retime A (2,048, -41.9), tile egress (1,870)
 top-grt-17          5,292        1,815            as top-cts-27
+top-grt-18          5,949        686              classes not read
 =================== ============ ================ ====================================================
 
 Records

@@ -56,8 +56,8 @@ top-cts-23. The stage's own global route top-grt-17 on top-cts-27 (stage script 
 ended with no overflow at all, and no pin net below M7 over the south row.
 
 Its repairs on global-route wires first ran outside an incremental route, where the resizer ran
-the whole router again for every repeater; repair_design had not reported its first step after
-45 minutes and the stage was stopped. Taken up again from the saved global route, with the
+the whole router again for every repeater; repair_design, which reports only at its end, had not
+ended after 45 minutes and the stage was stopped. Taken up again from the saved global route, with the
 repairs inside ``global_route -start_incremental`` and ``-end_incremental`` (stage script as
 committed in ``13d1276``), the stage took about 20 minutes:
 
@@ -160,3 +160,38 @@ therefore needs about two HB4xp67 after its port buffer, some 4,000 buffers for 
 and the target of fewer than 4,000 hold buffers is not met by the tree as it stands. The tile
 egress into the skids (about 1,870 endpoints, worst -13.8 ps) has the same cause across the tile
 edge.
+
+Runs after the head's change
+----------------------------
+
+top-place-21 and top-cts-28 build the top of commit ``13d1276`` (the head takes ``egr_ready``
+straight from its pin). At placement setup is -0.7 ps and hold +17.7 ps on ideal clocks; after
+the tree setup is -37.7 ps, from ``rst_n`` into the reset pipe's first register, where bulk hold
+put five HB4xp67 (about 80 ps each at SS, against the 55 ps that ``scripts/top_hold.tcl``
+assumes), and -15.6 ps from ``egr_ready`` into the heads; hold -1.5 ps after 5,949 hold buffers.
+Its global route top-grt-18 ended with no overflow as well. Its repair_design, inside the
+incremental route, runs the router's maze over the whole grid for every repeater
+(``FastRouteCore::getOverflow2Dmaze`` under ``makeRepeater``, read with gdb) and reports only at
+its end; the stage was stopped 19 minutes into it and taken up again from the saved global route,
+where repair_design took about 10 minutes (1,986 buffers in 1,336 nets).
+
+=========================================== ============ ============ ==========
+Step of top-grt-18                          Setup (ps)   Hold (ps)    Overflow
+=========================================== ============ ============ ==========
+global route                                -231.1       -48.9        0
+clock domains balanced (192 buffers)        -238.3       -21.3        -
+repair_design (1,986 buffers, 1,336 nets)   -            -            -
+repair_timing                               -16.4        -            -
+lift (196 buffers), incremental route       -11.0        -20.2        0
+hold in bulk (686 buffers), route           -19.6        -0.7         0
+=========================================== ============ ============ ==========
+
+top-grt-18 meets what the closure asks before a detailed route: no overflow, setup within 20 ps
+(-19.6 ps at SS) and hold repaired (-0.7 ps; 37 endpoints had their chains cut short by setup).
+No pin net lies below M7 over the south row. Hold buffers: 5,949 at the tree stage and 686 here,
+6,635 in all. Its detailed route top-route-5 was started at once, with no cap on its rounds.
+
+The trial detailed route of top-grt-17 (8 threads, no cap on its rounds) left 69,627 violations
+after its first round (38 min 41 s), most of them on M2 to M4: shorts 10,286 on M2, 6,846 on M3
+and 3,134 on M4, end-of-line keep-outs 11,235 on M2, 4,658 on M3 and 6,127 on M4. Its second
+round stood at 55,530 at 30% of the design.

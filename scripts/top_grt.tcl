@@ -150,9 +150,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair with routed wires
-# Within an incremental route the resizer routes only its changed nets when it next reads their
-# wires. Outside one, it ran the whole router again for every repeater, and repair_design had not
-# reported its first step after 45 minutes (run top-grt-17); within one it took 534 s on 4 threads.
+# Within an incremental route the resizer routes its changed nets when it next reads their wires.
+# Outside one, repair_design (which reports only at its end) had not ended after 45 minutes (run
+# top-grt-17); within one it took 534 s on 4 threads on that design and about 10 minutes in
+# top-grt-18.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
