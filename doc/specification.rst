@@ -359,7 +359,10 @@ zero whenever ``egr_valid`` is low. ``egr_ready`` arrives 500 ps into the cycle 
 select and the state flops. The head has a load select on every bit in place of a clock gate, because a
 gate's enable is checked at the gate's own clock pin, which the tree clocks ahead of the head's registers
 by its leaf delay: with gates, ``egr_ready`` into their enables missed setup by 83.5 ps at SS at the tree
-stage (run top-cts-23). The ready toward the output buffer is low while both entries are valid, and a ready
+stage (run top-cts-23). The head is free when it is empty or the sink is ready, so the select is formed
+from ``egr_ready`` itself rather than from the pop (``egr_valid`` and ``egr_ready``), which saved two gates
+on a path that missed setup by 36.6 ps on global-route wires (run top-grt-17). In the layout the select
+and the head's reset reach their registers along the whole port row on a trunk of buffers. The ready toward the output buffer is low while both entries are valid, and a ready
 that is low admits no beat, so the spare entry never moves into the head in a cycle in which a beat is
 written.
 

@@ -46,7 +46,7 @@ TOP_INPUTS_floorplan = $(foreach step,setup floorplan pins pdn bumps,scripts/top
 TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_gates.tcl scripts/top_stitch.tcl scripts/top_scan_enable.tcl scripts/top_cells.tcl scripts/top_lift.tcl scripts/top_fanout.tcl \
   constraints/agg_top.sdc $(TILE_VIEWS)/agg_tile_SS.lib
 TOP_INPUTS_picture = scripts/top_picture.tcl
-TOP_INPUTS_cts = scripts/top_setup.tcl scripts/top_cts.tcl scripts/top_balance.tcl scripts/top_cells.tcl scripts/top_lift.tcl constraints/agg_top.sdc \
+TOP_INPUTS_cts = scripts/top_setup.tcl scripts/top_cts.tcl scripts/top_balance.tcl scripts/top_hold.tcl scripts/top_cells.tcl scripts/top_lift.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_balance.tcl scripts/top_hold.tcl scripts/top_cells.tcl scripts/top_lift.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
