@@ -13,11 +13,14 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # timing of the routed top on extracted wires, each corner with its own parasitics
+# The nets that the repairs change or add are estimated from placement; the rest keep their
+# extracted parasitics.
 proc extracted {} {
   global corners
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(TOP_BUILD)/eco_extract.spef
   write_spef $spef
+  estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
