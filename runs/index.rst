@@ -131,8 +131,9 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
-top of top-route-4) and ``agg_top-place.png`` (the placed top with its 48-row port row along the
-south edge, run top-place-16), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst`` and
+top of top-route-4), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
+route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst`` and
 ``top-clock-branches.rst``. Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.

@@ -195,3 +195,26 @@ The trial detailed route of top-grt-17 (8 threads, no cap on its rounds) left 69
 after its first round (38 min 41 s), most of them on M2 to M4: shorts 10,286 on M2, 6,846 on M3
 and 3,134 on M4, end-of-line keep-outs 11,235 on M2, 4,658 on M3 and 6,127 on M4. Its second
 round stood at 55,530 at 30% of the design.
+
+Clock leaves and the hold guard
+-------------------------------
+
+On the global-route wires of top-grt-17, 33 register clock pins exceeded 60 ps of slew at TT,
+up to 123.5 ps, on tree leaves whose registers lay up to 169 um apart (39 of 1,260 leaves over
+60 um of half perimeter after the tree of top-cts-28). ``balance_split_leaves`` now gives such a
+leaf a copy of its buffer for each further 30 um square of its registers, and bulk hold reads
+HB4xp67 at 80 ps at SS (top-cts-28 put five of them on ``rst_n`` at 55 ps each and broke setup
+by 37.7 ps). top-cts-29 is the tree of top-place-21 with both:
+
+============================================= ============ ============
+Tree stage                                    top-cts-28   top-cts-29
+============================================= ============ ============
+clock pins over 60 ps at TT (placement est.)  13 (78.8)    0 (58.1)
+balance buffers                               1,002        2,108
+setup at SS (ps)                              -37.7        -9.0
+hold (ps)                                     -1.5         -8.8
+hold buffers (cut short by setup)             5,949 (59)   6,855 (179)
+============================================= ============ ============
+
+The split leaves are domains of their own, and their copies stand at the far end of their parent's
+wire, so the balance put 1,106 more delay buffers in, and the hold repair 906 more buffers.
