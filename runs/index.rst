@@ -6,84 +6,87 @@ Each row is one run of the flow or of a synthesis trial. Slacks are at the slow 
 commit is the one whose sources the run used; a run made from a working tree names the commit
 that first holds the same sources and says so in its record.
 
-================================ ============ ============ ========== ============ ========== ========= ===== ================
-Run                              Commit       Stage        WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC   Area (um2)
-================================ ============ ============ ========== ============ ========== ========= ===== ================
-tile-place-1 (stock adder map)   see record   placement    -200.8     -57,902      -11.3      not run   -     5,412 (synth)
-tile-place-2                     see record   placement    +83.3      0            -11.4      not run   -     6,104
-top-place-1 (partial packs)      see record   placement    -1,957     -5.41e6      +41.6      not run   -     6,958 (own)
-tile-place-3                     see record   placement    +90.0      0            -29.1      not run   -     6,106
-tile-grt-1                       see record   global route +5.0       0            +2.2       0         -     6,499
-tile-cts-1 (chains by position)  see record   clock tree   +18.2      0            +7.6       -         -     6,909
-tile-cts-2                       see record   clock tree   +15.2      0            +3.5       -         -     6,498
-tile-final-1                     ``312452b``  final        -0.9       -0.9         +3.5       0         0     6,499
-tile-final-2 (Vt repair)         ``312452b``  final        +14.5      0            +3.5       0         0     6,499
-top-synth-2                      ``3e45584``  synthesis    -          -            -          -         -     5,072 (own)
-top-place-2                      ``83c424f``  placement    +3.0       0            +37.8      trial     -     6,482 (own)
-top-place-7                      see record   placement    +2.2       0            +23.7      -         -     6,514 (own)
-top-cts-6                        see record   clock tree   -103.1     -            -5.9       -         -     7,541 (own)
-top-grt-2 (stopped)              see record   global route -          -            -          463,350   -     7,541 (own)
-tile-final-3                     ``133290f``  final        +17.6      0            -0.6       0         0     6,469
-tile-final-3, sign-off           ``133290f``  sign-off     +17.6      0            -5.1       -         0     6,469
-top-place-8                      ``5410214``  placement    -101.5     -            +27.9      -         -     7,264 (own)
-top-cts-7                        ``5410214``  clock tree   -154.8     -            -14.5      -         -     8,466 (own)
-top-grt-3 (trials, stopped)      see record   global route -          -            -          396,806   -     8,466 (own)
-top-cts-8                        ``24a3e29``  clock tree   -146.9     -            -0.4       -         -     8,285 (own)
-top-grt-4 (trials)               see record   global route -          -            -          13,700    -     8,285 (own)
-top-place-10                     ``00dd0ef``  placement    -10.4      -15.5        +27.9      -         -     6,842 (own)
-top-cts-9                        ``00dd0ef``  clock tree   -105.2     -            +2.4       -         -     8,066 (own)
-top-grt-5 (stopped)              ``d16baf9``  global route -          -            -          34        -     8,066 (own)
-top-place-11                     see record   placement    -19.6      -            +27.9      -         -     6,848 (own)
-top-cts-10                       see record   clock tree   -13.3      -            +2.7       -         -     8,414 (own)
-top-grt-6                        see record   global route -236.8     -            -92.7      68        -     8,414 (own)
-tile-final-4 (stopped)           see record   global route +3.5       0            -2.7       0         -     -
-tile-final-5                     ``d646318``  final        +18.0      0            +1.3       0         0     6,482
-tile-final-5, sign-off           ``5649271``  sign-off     +18.0      0            +1.3       -         0     6,482
-top-grt-7 (stopped)              see record   global route -116.6     -            -92.7      68        -     8,414 (own)
-top-grt-8 (trial)                see record   global route -          -            -          107       -     8,414 (own)
-top-grt-9                        see record   global route -241.0     -3,649.6     -57.8      7         -     9,709 (own)
-top-route-3 (two rounds), final  see record   final        -334.0     -19,980.1    -60.1      -         67,058 9,709 (own)
-top-place-12                     see record   placement    -27.8      -80.8        +27.9      -         -     6,877 (own)
-top-cts-11                       see record   clock tree   -27.0      -352.9       +2.9       -         -     8,067 (own)
-top-grt-10                       see record   global route -208.0     -2,712.1     -34.4      60        -     9,277 (own)
-top-cts-12                       see record   clock tree   -103.9     -855.4       +0.9       -         -     7,729 (own)
-top-grt-11 (stopped)             see record   global route -          -            -          74        -     7,729 (own)
-top-cts-13                       see record   clock tree   -33.5      -690.5       +0.9       -         -     7,911 (own)
-top-grt-12                       see record   global route -117.8     -1,471.5     -39.0      74        -     8,929 (own)
-top-cts-14 (trial)               see record   clock tree   -54.2      -708.8       +3.0       -         -     7,854 (own)
-top-grt-13 (trial, stopped)      see record   global route -          -            -          64        -     7,854 (own)
-top-route-4 (two rounds), final  see record   final        -149.4     -4,681.0     -59.4      -         20,653 8,929 (own)
-top-route-4, sign-off parts      see record   sign-off     -122.2     -            -37.4      -         -     8,929 (own)
-top-synth-3                      ``92b114e``  synthesis    -          -            -          -         -     5,549 (own)
-top-place-13                     see record   placement    +2.7       0            +8.7       -         -     8,605 (own)
-top-place-14                     see record   placement    -0.5       -0.5         +20.2      -         -     8,624 (own)
-top-cts-15 (stopped)             see record   clock tree   -          -            -          -         -     -
-top-cts-16                       ``4c1d10f``  clock tree   -54.4      -388.6       +3.4       -         -     9,808 (own)
-top-cts-17 (trial)               see record   clock tree   -68.9      -            +3.4       -         -     9,772 (own)
-top-cts-18 (trial)               see record   clock tree   -69.4      -            +3.4       -         -     9,802 (own)
-top-cts-19 (trial, stopped)      see record   clock tree   -          -            -          -         -     -
-top-cts-20 (trial)               see record   clock tree   -96.8      -708.4       +3.4       -         -     9,579 (own)
-top-cts-21 (trial)               see record   clock tree   -65.6      -            +3.4       -         -     9,598 (own)
-top-grt-14 (stopped)             ``4c1d10f``  global route -          -            -          no conv.  -     9,808 (own)
-top-place-15                     ``eaf19d5``  placement    +9.6       0            +12.7      -         -     8,670 (own)
-top-cts-22                       ``eaf19d5``  clock tree   -83.2      -576.2       +3.7       -         -     9,698 (own)
-top-grt-15 (stopped)             ``eaf19d5``  global route -          -            -          no conv.  -     9,698 (own)
-top-place-16                     ``b4b68ab``  placement    +5.7       0            +12.7      -         -     8,525 (own)
-top-cts-23                       ``b4b68ab``  clock tree   -83.5      -591.0       +3.3       -         -     9,585 (own)
-top-place-17                     ``58441cc``  placement    -184.6     -17,697      +18.2      -         -     8,389 (own)
-top-cts-24                       ``58441cc``  clock tree   -183.8     -35,211      -11.6      -         -     9,581 (own)
-top-place-18 (trial)             see record   placement    -280.1     -22,632      +25.9      -         -     8,330 (own)
-top-cts-25 (trial)               see record   clock tree   -302.0     -41,279      -4.1       -         -     9,506 (own)
-top-place-19 (trial)             see record   placement    -280.1     -22,607      +25.9      -         -     8,330 (own)
-top-cts-26 (trial)               see record   clock tree   -301.8     -36,953      -4.3       -         -     9,476 (own)
-top-grt-16 (trial, stopped)      see record   global route -          -            -          -         -     9,476 (own)
-top-place-20                     ``e08df28``  placement    -0.9       -1.9         +25.9      -         -     8,304 (own)
-top-cts-27                       ``e08df28``  clock tree   +6.4       0            -2.6       -         -     9,452 (own)
-top-grt-17                       see record   global route -36.6      -            -19.0      0         -     10,179 (own)
-top-place-21                     ``13d1276``  placement    -0.7       -1.4         +17.7      -         -     8,299 (own)
-top-cts-28                       ``13d1276``  clock tree   -37.7      -195.1       -1.5       -         -     9,522 (own)
-top-grt-18                       see record   global route -19.6      -            -0.7       0         -     10,060 (own)
-================================ ============ ============ ========== ============ ========== ========= ===== ================
+================================ ============ ============ ========== ============ ========== ========= ======= ================
+Run                              Commit       Stage        WNS (ps)   TNS (ps)     Hold (ps)  Overflow  DRC     Area (um2)
+================================ ============ ============ ========== ============ ========== ========= ======= ================
+tile-place-1 (stock adder map)   see record   placement    -200.8     -57,902      -11.3      not run   -       5,412 (synth)
+tile-place-2                     see record   placement    +83.3      0            -11.4      not run   -       6,104
+top-place-1 (partial packs)      see record   placement    -1,957     -5.41e6      +41.6      not run   -       6,958 (own)
+tile-place-3                     see record   placement    +90.0      0            -29.1      not run   -       6,106
+tile-grt-1                       see record   global route +5.0       0            +2.2       0         -       6,499
+tile-cts-1 (chains by position)  see record   clock tree   +18.2      0            +7.6       -         -       6,909
+tile-cts-2                       see record   clock tree   +15.2      0            +3.5       -         -       6,498
+tile-final-1                     ``312452b``  final        -0.9       -0.9         +3.5       0         0       6,499
+tile-final-2 (Vt repair)         ``312452b``  final        +14.5      0            +3.5       0         0       6,499
+top-synth-2                      ``3e45584``  synthesis    -          -            -          -         -       5,072 (own)
+top-place-2                      ``83c424f``  placement    +3.0       0            +37.8      trial     -       6,482 (own)
+top-place-7                      see record   placement    +2.2       0            +23.7      -         -       6,514 (own)
+top-cts-6                        see record   clock tree   -103.1     -            -5.9       -         -       7,541 (own)
+top-grt-2 (stopped)              see record   global route -          -            -          463,350   -       7,541 (own)
+tile-final-3                     ``133290f``  final        +17.6      0            -0.6       0         0       6,469
+tile-final-3, sign-off           ``133290f``  sign-off     +17.6      0            -5.1       -         0       6,469
+top-place-8                      ``5410214``  placement    -101.5     -            +27.9      -         -       7,264 (own)
+top-cts-7                        ``5410214``  clock tree   -154.8     -            -14.5      -         -       8,466 (own)
+top-grt-3 (trials, stopped)      see record   global route -          -            -          396,806   -       8,466 (own)
+top-cts-8                        ``24a3e29``  clock tree   -146.9     -            -0.4       -         -       8,285 (own)
+top-grt-4 (trials)               see record   global route -          -            -          13,700    -       8,285 (own)
+top-place-10                     ``00dd0ef``  placement    -10.4      -15.5        +27.9      -         -       6,842 (own)
+top-cts-9                        ``00dd0ef``  clock tree   -105.2     -            +2.4       -         -       8,066 (own)
+top-grt-5 (stopped)              ``d16baf9``  global route -          -            -          34        -       8,066 (own)
+top-place-11                     see record   placement    -19.6      -            +27.9      -         -       6,848 (own)
+top-cts-10                       see record   clock tree   -13.3      -            +2.7       -         -       8,414 (own)
+top-grt-6                        see record   global route -236.8     -            -92.7      68        -       8,414 (own)
+tile-final-4 (stopped)           see record   global route +3.5       0            -2.7       0         -       -
+tile-final-5                     ``d646318``  final        +18.0      0            +1.3       0         0       6,482
+tile-final-5, sign-off           ``5649271``  sign-off     +18.0      0            +1.3       -         0       6,482
+top-grt-7 (stopped)              see record   global route -116.6     -            -92.7      68        -       8,414 (own)
+top-grt-8 (trial)                see record   global route -          -            -          107       -       8,414 (own)
+top-grt-9                        see record   global route -241.0     -3,649.6     -57.8      7         -       9,709 (own)
+top-route-3 (two rounds), final  see record   final        -334.0     -19,980.1    -60.1      -         67,058  9,709 (own)
+top-place-12                     see record   placement    -27.8      -80.8        +27.9      -         -       6,877 (own)
+top-cts-11                       see record   clock tree   -27.0      -352.9       +2.9       -         -       8,067 (own)
+top-grt-10                       see record   global route -208.0     -2,712.1     -34.4      60        -       9,277 (own)
+top-cts-12                       see record   clock tree   -103.9     -855.4       +0.9       -         -       7,729 (own)
+top-grt-11 (stopped)             see record   global route -          -            -          74        -       7,729 (own)
+top-cts-13                       see record   clock tree   -33.5      -690.5       +0.9       -         -       7,911 (own)
+top-grt-12                       see record   global route -117.8     -1,471.5     -39.0      74        -       8,929 (own)
+top-cts-14 (trial)               see record   clock tree   -54.2      -708.8       +3.0       -         -       7,854 (own)
+top-grt-13 (trial, stopped)      see record   global route -          -            -          64        -       7,854 (own)
+top-route-4 (two rounds), final  see record   final        -149.4     -4,681.0     -59.4      -         20,653  8,929 (own)
+top-route-4, sign-off parts      see record   sign-off     -122.2     -            -37.4      -         -       8,929 (own)
+top-synth-3                      ``92b114e``  synthesis    -          -            -          -         -       5,549 (own)
+top-place-13                     see record   placement    +2.7       0            +8.7       -         -       8,605 (own)
+top-place-14                     see record   placement    -0.5       -0.5         +20.2      -         -       8,624 (own)
+top-cts-15 (stopped)             see record   clock tree   -          -            -          -         -       -
+top-cts-16                       ``4c1d10f``  clock tree   -54.4      -388.6       +3.4       -         -       9,808 (own)
+top-cts-17 (trial)               see record   clock tree   -68.9      -            +3.4       -         -       9,772 (own)
+top-cts-18 (trial)               see record   clock tree   -69.4      -            +3.4       -         -       9,802 (own)
+top-cts-19 (trial, stopped)      see record   clock tree   -          -            -          -         -       -
+top-cts-20 (trial)               see record   clock tree   -96.8      -708.4       +3.4       -         -       9,579 (own)
+top-cts-21 (trial)               see record   clock tree   -65.6      -            +3.4       -         -       9,598 (own)
+top-grt-14 (stopped)             ``4c1d10f``  global route -          -            -          no conv.  -       9,808 (own)
+top-place-15                     ``eaf19d5``  placement    +9.6       0            +12.7      -         -       8,670 (own)
+top-cts-22                       ``eaf19d5``  clock tree   -83.2      -576.2       +3.7       -         -       9,698 (own)
+top-grt-15 (stopped)             ``eaf19d5``  global route -          -            -          no conv.  -       9,698 (own)
+top-place-16                     ``b4b68ab``  placement    +5.7       0            +12.7      -         -       8,525 (own)
+top-cts-23                       ``b4b68ab``  clock tree   -83.5      -591.0       +3.3       -         -       9,585 (own)
+top-place-17                     ``58441cc``  placement    -184.6     -17,697      +18.2      -         -       8,389 (own)
+top-cts-24                       ``58441cc``  clock tree   -183.8     -35,211      -11.6      -         -       9,581 (own)
+top-place-18 (trial)             see record   placement    -280.1     -22,632      +25.9      -         -       8,330 (own)
+top-cts-25 (trial)               see record   clock tree   -302.0     -41,279      -4.1       -         -       9,506 (own)
+top-place-19 (trial)             see record   placement    -280.1     -22,607      +25.9      -         -       8,330 (own)
+top-cts-26 (trial)               see record   clock tree   -301.8     -36,953      -4.3       -         -       9,476 (own)
+top-grt-16 (trial, stopped)      see record   global route -          -            -          -         -       9,476 (own)
+top-place-20                     ``e08df28``  placement    -0.9       -1.9         +25.9      -         -       8,304 (own)
+top-cts-27                       ``e08df28``  clock tree   +6.4       0            -2.6       -         -       9,452 (own)
+top-grt-17                       see record   global route -36.6      -            -19.0      0         -       10,179 (own)
+top-place-21                     ``13d1276``  placement    -0.7       -1.4         +17.7      -         -       8,299 (own)
+top-cts-28                       ``13d1276``  clock tree   -37.7      -195.1       -1.5       -         -       9,522 (own)
+top-grt-18                       see record   global route -19.6      -            -0.7       0         -       10,060 (own)
+top-route-5 (stopped)            see record   detail route -          -            -          -         26,529  10,060 (own)
+top-cts-29 (trial)               see record   clock tree   -9.0       -63.0        -8.8       -         -       see record
+top-grt-19 (trial)               see record   global route -115.7     -            -13.3      0         -       10,545 (own)
+================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
 (records ``top-clock-branches.rst`` and ``top-port-row.rst``). The target is fewer than 4,000.
@@ -101,6 +104,7 @@ top-cts-24          5,723        -                ingress into retime A (2,048, 
 top-cts-27          5,292        -                ingress into retime A (2,048, -41.9), tile egress (1,870)
 top-grt-17          5,292        1,815            as top-cts-27
 top-grt-18          5,949        686              classes not read
+top-grt-19 (trial)  6,855        2,910            classes not read
 =================== ============ ================ ====================================================
 
 Records

@@ -201,10 +201,10 @@ Clock leaves and the hold guard
 
 On the global-route wires of top-grt-17, 33 register clock pins exceeded 60 ps of slew at TT,
 up to 123.5 ps, on tree leaves whose registers lay up to 169 um apart (39 of 1,260 leaves over
-60 um of half perimeter after the tree of top-cts-28). ``balance_split_leaves`` now gives such a
-leaf a copy of its buffer for each further 30 um square of its registers, and bulk hold reads
-HB4xp67 at 80 ps at SS (top-cts-28 put five of them on ``rst_n`` at 55 ps each and broke setup
-by 37.7 ps). top-cts-29 is the tree of top-place-21 with both:
+60 um of half perimeter after the tree of top-cts-28). For top-cts-29, the tree of top-place-21,
+``balance_split_leaves`` gave such a leaf a copy of its buffer for each further 30 um square of
+its registers (commit ``d04af41``), and bulk hold read HB4xp67 at 80 ps at SS, as a chain of them
+on ``rst_n`` measured in top-cts-28, where 55 ps had let five of them break setup by 37.7 ps:
 
 ============================================= ============ ============
 Tree stage                                    top-cts-28   top-cts-29
@@ -217,4 +217,39 @@ hold buffers (cut short by setup)             5,949 (59)   6,855 (179)
 ============================================= ============ ============
 
 The split leaves are domains of their own, and their copies stand at the far end of their parent's
-wire, so the balance put 1,106 more delay buffers in, and the hold repair 906 more buffers.
+wire, so the balance put 1,106 more delay buffers in, and the hold repair 906 more buffers. Its
+global route top-grt-19 ended with no overflow but far worse than top-grt-18:
+
+================================= ============ ============
+Global route                      top-grt-18   top-grt-19
+================================= ============ ============
+balance buffers on its wires      192          657
+setup after repair_timing (ps)    -16.4        -19.1
+setup, hold after lift and route  -11.0, -20.2 -60.0, -78.6
+hold buffers at global route      686          2,910
+setup at the end (ps)             -19.6        -115.7
+hold at the end (ps)              -0.7         -13.3
+hold buffers in all               6,635        9,765
+================================= ============ ============
+
+Both changes of top-cts-29 are therefore taken back (the scripts are again those of top-grt-18);
+which of them, or their sum, cost the timing was not separated.
+
+The detailed route of top-grt-18
+--------------------------------
+
+top-route-5 routes top-grt-18 with no cap on its rounds, on 8 threads, at the same time as other
+runs. Its rounds so far:
+
+======= =============== ===========
+Round   Violations      Time
+======= =============== ===========
+1       68,576          35 min 45 s
+2       26,529          44 min 14 s
+======= =============== ===========
+
+After round 1 most were on M2 to M4 (shorts 10,192 on M2, 6,655 on M3, 3,306 on M4; end-of-line
+keep-outs 11,004 on M2, 4,640 on M3, 6,089 on M4), as in the trial on top-grt-17 (69,627). The
+global route left these layers at 30.7%, 33.1% and 35.3% of their capacity after its adjustment
+of 0.25. The run's third round had begun when the session's runs were stopped, so no routed
+database of it was kept.

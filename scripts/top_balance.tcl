@@ -147,25 +147,17 @@ proc balance_branch_means {means} {
 
 # Registers without a clock gate share leaf nets of the tree with the gates' clock pins, and
 # such a leaf cannot be delayed without moving the gates, so the output buffer's state flops
-# sat 160 ps ahead of the mean. Each such group of registers gets leaf buffers of its own. A
-# leaf's registers are also split where they lie far apart: after the tree of top-cts-28, 39 of
-# 1,260 register leaves spanned more than 60 um (half perimeter), up to 169 um, and on the
-# global-route wires of top-grt-17 33 clock pins had more than 60 ps of slew at TT, up to 123.5 ps
-# on such a leaf. The registers of a split leaf get one buffer for each 30 um square.
+# sat 160 ps ahead of the mean. Each such group of registers gets a leaf buffer of its own.
 proc balance_split_leaves {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set square [expr {30.0 * $dbu}]
-  set span_limit [expr {60.0 * $dbu}]
-  set leaves [dict create]
+  set mixed [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
-    dict lappend leaves [$net getName] $inst
+    dict lappend mixed [$net getName] $inst
   }
   set split_count 0
-  set split_nets 0
-  dict for {name registers} $leaves {
+  dict for {name registers} $mixed {
     set net [$block findNet $name]
     set other 0
     foreach iterm [$net getITerms] {
@@ -175,72 +167,22 @@ proc balance_split_leaves {} {
         break
       }
     }
-    set xs {}
-    set ys {}
-    set bins [dict create]
+    if {!$other} continue
+    set x 0.0
+    set y 0.0
     foreach inst $registers {
       lassign [$inst getLocation] inst_x inst_y
-      lappend xs $inst_x
-      lappend ys $inst_y
-      dict lappend bins "[expr {int($inst_x / $square)}] [expr {int($inst_y / $square)}]" $inst
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
     }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {!$other && ($span <= $span_limit || [dict size $bins] < 2)} {
-      continue
-    }
-    incr split_nets
-    # a far-spread leaf behind a buffer gets a copy of that buffer for each square but the first,
-    # on the buffer's own input, so that its registers keep their depth in the tree
-    set driver [[$net getFirstOutput] getInst]
-    if {!$other && [string match BUF* [[$driver getMaster] getName]]} {
-      set input [[$driver findITerm A] getNet]
-      set first 1
-      dict for {key members} $bins {
-        if {$first} {
-          set first 0
-          continue
-        }
-        set x 0
-        set y 0
-        foreach inst $members {
-          lassign [$inst getLocation] inst_x inst_y
-          incr x $inst_x
-          incr y $inst_y
-        }
-        set count [llength $members]
-        incr split_count
-        set copy [odb::dbInst_create $block [$driver getMaster] "clock_leaf_copy_$split_count"]
-        set copy_net [odb::dbNet_create $block "clock_leaf_copy_net_$split_count"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm Y] connect $copy_net
-        foreach inst $members {
-          set iterm [$inst findITerm CLK]
-          $iterm disconnect
-          $iterm connect $copy_net
-        }
-        $copy setLocation [expr {$x / $count}] [expr {$y / $count}]
-        $copy setPlacementStatus PLACED
-      }
-      continue
-    }
-    dict for {key members} $bins {
-      set x 0.0
-      set y 0.0
-      foreach inst $members {
-        lassign [$inst getLocation] inst_x inst_y
-        set x [expr {$x + $inst_x}]
-        set y [expr {$y + $inst_y}]
-      }
-      set count [llength $members]
-      incr split_count
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-        -load_pins [lmap inst $members {get_pins [$inst getName]/CLK}] \
-        -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
-        -buffer_name clock_leaf_$split_count -net_name clock_leaf_net_$split_count
-    }
+    set count [llength $registers]
+    incr split_count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+      -load_pins [lmap inst $registers {get_pins [$inst getName]/CLK}] \
+      -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
+      -buffer_name clock_leaf_$split_count -net_name clock_leaf_net_$split_count
   }
-  puts "balance: $split_nets leaves split into $split_count, one buffer for each 30 um square of registers"
+  puts "balance: $split_count leaves of ungated registers split from the clock gates' nets"
 }
 
 # The target is taken once, a few domains below the latest, so that one far domain does not

@@ -7,12 +7,10 @@
 
 # one buffer's delay at the fast and the slow corner, with a light load
 # The kit's slowest hold buffer gives three times the delay of BUFx2 at the fast corner for 1.4
-# times its area. The platform bars it from the resizer's own choice, so it is named here. At the
-# slow corner a chain of them read 79.6 ps to 82.9 ps a buffer with 5% derate (rst_n in top-cts-28,
-# where 55 ps had let five of them break setup by 37.7 ps).
+# times its area. The platform bars it from the resizer's own choice, so it is named here.
 set hold_buffer HB4xp67_ASAP7_75t_L
 set hold_buffer_fast 30.0
-set hold_buffer_slow 80.0
+set hold_buffer_slow 55.0
 
 proc bulk_hold {margin setup_floor} {
   global hold_buffer hold_buffer_fast hold_buffer_slow
