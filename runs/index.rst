@@ -83,7 +83,7 @@ top-grt-17                       see record   global route -36.6      -         
 top-place-21                     ``13d1276``  placement    -0.7       -1.4         +17.7      -         -       8,299 (own)
 top-cts-28                       ``13d1276``  clock tree   -37.7      -195.1       -1.5       -         -       9,522 (own)
 top-grt-18                       see record   global route -19.6      -            -0.7       0         -       10,060 (own)
-top-route-5 (stopped)            see record   detail route -          -            -          -         26,529  10,060 (own)
+top-route-5 (stopped)            see record   detail route -          -            -          -         24,038  10,060 (own)
 top-cts-29 (trial)               see record   clock tree   -9.0       -63.0        -8.8       -         -       see record
 top-grt-19 (trial)               see record   global route -115.7     -            -13.3      0         -       10,545 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================

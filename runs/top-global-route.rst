@@ -246,10 +246,12 @@ Round   Violations      Time
 ======= =============== ===========
 1       68,576          35 min 45 s
 2       26,529          44 min 14 s
+3       24,038          25 min 43 s
 ======= =============== ===========
 
 After round 1 most were on M2 to M4 (shorts 10,192 on M2, 6,655 on M3, 3,306 on M4; end-of-line
 keep-outs 11,004 on M2, 4,640 on M3, 6,089 on M4), as in the trial on top-grt-17 (69,627). The
 global route left these layers at 30.7%, 33.1% and 35.3% of their capacity after its adjustment
-of 0.25. The run's third round had begun when the session's runs were stopped, so no routed
-database of it was kept.
+of 0.25. The third round took off only 2,491, so the route converges slowly on these layers; the
+run was in its fourth round when the session's runs were stopped, and no routed database of it
+was kept.

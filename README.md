@@ -26,15 +26,16 @@ and the output heads' wide select and reset nets are built as trees. The output 
 through a select instead of a clock gate and takes `egr_ready` straight from its pin (RTL changes
 `58441cc` and `13d1276`, named to the tree-stage and global-route slack reports). At global route
 (top-grt-18) setup is -19.6 ps at SS and hold -0.7 ps at FF with no overflow; its detailed
-route top-route-5 left 68,576 violations after its first round and 26,529 after its second and
-was stopped in its third, so the top has no routed database of this design yet. The open items, with their figures, are in `signoff/pending`.
+route top-route-5 left 68,576 violations after its first round, 26,529 after its second and
+24,038 after its third, and was stopped in its fourth, so the top has no routed database of this
+design yet. The open items, with their figures, are in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271` |
-| clock at SS, top | 1.0 GHz, slack >= 0 | global route of top-grt-18 (0 overflow): setup -19.6 ps, hold -0.7 ps at FF; its detailed route top-route-5 was stopped after two rounds (26,529 violations); before the port row, sign-off slack of top-route-4: setup -122.2 ps, hold -37.4 ps at FF (open) | top-grt-18 (sources of `13d1276`), record `top-global-route.rst` |
+| clock at SS, top | 1.0 GHz, slack >= 0 | global route of top-grt-18 (0 overflow): setup -19.6 ps, hold -0.7 ps at FF; its detailed route top-route-5 was stopped after three rounds (24,038 violations); before the port row, sign-off slack of top-route-4: setup -122.2 ps, hold -37.4 ps at FF (open) | top-grt-18 (sources of `13d1276`), record `top-global-route.rst` |
 | hold buffers, top | fewer than 4,000 | 6,635: 5,949 at the tree stage and 686 at global route; at the tree stage of top-cts-27 the ingress into retime A (2,048 endpoints, -41.9 ps at FF before repair, about two a bit) and the tile egress into the skids (about 1,870) (open) | top-grt-18, `13d1276`; classes from top-cts-27, record `top-global-route.rst` |
 | port registers from the mean | within 30 ps at every corner | on global-route wires (`make top-clocks`): -37.1 ps to +36.0 ps at SS, 113 of 2,733 beyond 30 ps; -25.6 ps to +31.5 ps at FF and -26.0 ps to +31.0 ps at TT, 1 beyond each (open) | top-grt-17 |
 | throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-5, `5649271` |
