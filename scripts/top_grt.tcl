@@ -156,6 +156,12 @@ report_worst_slack -min -digits 1
 # top-grt-18.
 global_route -start_incremental
 repair_design
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_design.rpt -verbose
+# repair_timing starts from a route in which every net that repair_design changed has its wires:
+# in one incremental route with repair_design, its first move took out a net not yet routed again
+# and the router's edge usage fell below zero (GRT-0229, run top-grt-20)
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 source [file dirname [info script]]/top_lift.tcl
 lift_port_row_buffers

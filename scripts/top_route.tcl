@@ -31,7 +31,9 @@ foreach net [$block getNets] {
 }
 puts "guides on M8 taken out at pins: $stubs"
 
-# detailed route within the global route's guides, signals on M2 to M7 as set above
-detailed_route -output_drc $reports/route_drc.rpt \
+# detailed route within the global route's guides, signals on M2 to M7 as set above; the
+# violations are written after every round as well, so that a stopped run still shows where
+# they lie
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 write_db $::env(TOP_BUILD)/route.odb
