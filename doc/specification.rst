@@ -481,7 +481,10 @@ exist in the spine and in the port row along the south edge, under the south row
 port registers, the output register and their port buffers, clock gates and clock trunk, and every other
 cell of the top stays in the spine. The north margin and the channels hold pins, straps and the 2 um
 keep-out around each tile, because a cell there would pull the horizontal gather into a strip a few um
-tall. The outline below is that of the placed top (run top-place-15).
+tall. The spine's lowest 4.32 um, along the south row, hold no rows: the ingress comes down from M7
+there and runs along the south edge to its tile, and without the rows' pins, rails and supply via
+stacks the detailed router's first round left half the violations (record top-detailed-route). The
+outline below is that of the placed top (run top-place-15).
 
 ====================== ===========================================================
 Region                 Size
@@ -493,7 +496,7 @@ channels               11.394 um
 west and east margins  4.32 um
 port row               12.96 um (48 rows), from the south edge
 south row              104.49 um
-spine                  74.25 um (275 rows)
+spine                  74.25 um: a routing band of 4.32 um, then 259 rows
 north row              104.49 um
 north margin           4.05 um
 ====================== ===========================================================

@@ -86,6 +86,17 @@ top-grt-18                       see record   global route -19.6      -         
 top-route-5 (stopped)            see record   detail route -          -            -          -         24,038  10,060 (own)
 top-cts-29 (trial)               see record   clock tree   -9.0       -63.0        -8.8       -         -       see record
 top-grt-19 (trial)               see record   global route -115.7     -            -13.3      0         -       10,545 (own)
+top-route-6 (two rounds)         see record   detail route -          -            -          -         26,529  10,060 (own)
+top-place-22 (trial)             see record   placement    -4.2       -81.5        +21.8      -         -       8,280 (own)
+top-cts-30 (trial)               see record   clock tree   -38.6      -347.5       +1.1       -         -       9,513 (own)
+top-grt-20 (GRT-0229)            see record   global route -          -            -          0         -       see record
+top-grt-21 (trial, stopped)      see record   global route -456.1     -            -62.3      1,448     -       see record
+top-grt-22 (trial)               see record   global route -33.4      -2,700.0     -9.2       4         -       9,986 (own)
+top-route-7 (stopped)            see record   detail route -          -            -          -         8,530   10,060 (own)
+top-place-23 (routing band)      see record   placement    -2.4       -16.9        +13.0      -         -       8,325 (own)
+top-cts-31 (routing band)        see record   clock tree   -18.2      -144.0       +0.7       -         -       9,557 (own)
+top-grt-23 (routing band)        see record   global route -72.2      -            +0.9       0         -       10,191 (own)
+top-route-8 (two rounds)         see record   detail route -          -            -          -         8,313   10,191 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -105,6 +116,8 @@ top-cts-27          5,292        -                ingress into retime A (2,048, 
 top-grt-17          5,292        1,815            as top-cts-27
 top-grt-18          5,949        686              classes not read
 top-grt-19 (trial)  6,855        2,910            classes not read
+top-grt-22 (trial)  6,148        576              classes not read
+top-grt-23          6,084        1,538            classes not read
 =================== ============ ================ ====================================================
 
 Records
@@ -127,6 +140,7 @@ Record                              What it decided
 ``top-clock-branches.rst``          separate clock branches, a common delay line, ICGx3 gates
 ``top-port-row.rst``                the port row, the output register, the port row's trunk, hold classes
 ``top-global-route.rst``            the port row top's global route to no overflow; the heads' select; hold
+``top-detailed-route.rst``          where the top's detailed route stalls; GRT-0229 in the repairs
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);

@@ -78,3 +78,80 @@ route, and repair_timing's first move took out a net that repair_design had adde
 had not yet routed. ``scripts/top_grt.tcl`` now closes the incremental route after
 repair_design, so that each of its nets is routed, and opens another for repair_timing;
 top-grt-22, taken up from top-grt-20's global route in that order, ran through.
+
+Detailed route taken up again
+-----------------------------
+
+top-route-7 takes the routed database of top-route-6 (26,529 violations after two rounds) and
+runs the detailed router on it again, 13 threads, with no cap on its rounds
+(``detailed_route`` on a routed database, trial script). The router starts its schedule anew:
+its first round reroutes from the wires it finds, its second and third changed nothing, and its
+search and repair begins with the fourth:
+
+======= =============== ===========
+Round   Violations      Time
+======= =============== ===========
+1       26,165          15 min 31 s
+2       26,165          14 min 31 s
+3       26,165          7 min 6 s
+4       14,544          21 min 40 s
+5       12,134          18 min 41 s
+6       11,172          18 min 56 s
+7       9,635           18 min 11 s
+8       8,530           15 min 22 s
+======= =============== ===========
+
+After round 6, 7,341 of the 11,172 lay between y = 116.6 and 123.1 um and 2,968 between 123.1
+and 129.6 um, most of them at y = 119 to 123 um (rows 6 to 20 of the spine): shorts on M2 (1,771),
+M3 (1,185) and M4 (1,017) and end-of-line keep-outs on M4 (1,628) and M2 (1,077). The rounds
+take off 8 to 17% each, so the band would need many more; the run was stopped to free the
+machine for the next trial.
+
+A routing band over the south row
+---------------------------------
+
+The ingress runs along the spine's south edge because that is where it comes down from M7, and
+there it shares M2 to M4 with the pins of the lowest rows, their rails and the supply via stacks
+from M2 to M7 under every strap. ``scripts/top_floorplan.tcl`` now leaves the 16 rows above the
+south row (4.32 um) without rows, so that band holds no cells, rails or stacks; the port-edge
+registers (retime B) and the lifted repair buffers go to the spine's lowest row above it.
+top-place-23, top-cts-31 and top-grt-23 build that floorplan from the netlist of top-grt-18; the
+first column is the chain top-place-21, top-cts-28 and top-grt-18:
+
+=============================== =============== =============== ======
+Stage                           top-grt-18      top-grt-23      Unit
+=============================== =============== =============== ======
+placement setup, hold           -0.7, +17.7     -2.4, +13.0     ps
+tree setup, hold                -37.7, -1.5     -18.2, +0.7     ps
+hold buffers, tree stage        5,949           6,084
+extra global-route rounds       8 (5 min 15 s)  9 (5 min 1 s)
+overflow                        0               0
+setup at the end                -19.6           -72.2           ps
+hold at the end                 -0.7            +0.9            ps
+hold buffers, global route      686             1,538
+=============================== =============== =============== ======
+
+The global route took as long. Its guides fill M2 and M4 along the south
+edge about as much (M2 16.5 to 18.4 and M4 13.2 to 15.6 at y = 118.8 to 124.2 um on the global
+route before repair, against 14.4 to 19.5 and 13.0 to 16.8 on top-grt-18), but the lowest 4.3 um
+of it now lie in the empty band. Setup at the end is worse: -72.2 ps from a column skid
+(``gen_column[3].u_column_skid.head_stored[264]``) into the output buffer's entries, which the
+repair at this stage did not reach; the global route's balance put 500 delay buffers in
+(192 in top-grt-18).
+
+top-route-8 routes top-grt-23 for two rounds on 14 threads, as top-route-6 did top-grt-18:
+
+======= ============== ============== ==============
+Round   top-route-6    top-route-8    top-route-8 time
+======= ============== ============== ==============
+1       68,576         33,461         15 min 2 s
+2       26,529         8,313          18 min 41 s
+======= ============== ============== ==============
+
+After two rounds top-route-8 stands where top-route-7 stood after ten. Its violations by height:
+289 at y = 116.6 to 123.1 um (7,341 after round 6 of top-route-7 without the band), 566 at 123.1 to
+129.6 um, 1,209 at 129.6 to 136.1 um, 3,449 at 136.1 to 142.6 um, 1,728 at 142.6 to 149.0 um and
+191 under the north row. The stall has moved up to the spine's densest cells (the skids and their
+hold buffers, placed at density 0.6 in this run; top-place-22 took the densest bins from 85% to
+60% at density 0.45). The band is kept; the next runs join it with the lower density, and need the
+setup of top-grt-23 (-72.2 ps) repaired before a full detailed route.

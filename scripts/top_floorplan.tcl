@@ -95,7 +95,12 @@ puts [format "floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, pitch %.3f um,
 # rows only in the spine and the port row
 # a cell in the north margin or a channel would pull the horizontal gather into a strip a few
 # um tall, so those keep only pins and straps
-set spine_bottom [expr {$south_y + $tile_height}]
+# The ingress data comes down from M7 at the spine's south edge and runs along it to its tile,
+# where the rows' pins, rails and supply via stacks left the detailed router most of its
+# violations (17,000 of 26,529 after two rounds within 25 um of that edge, 359 at the north edge;
+# run top-route-6). The first 16 rows above the south row stay empty as a routing band.
+set south_band [expr {16 * $row_height}]
+set spine_bottom [expr {$south_y + $tile_height + $south_band}]
 set spine_top $north_y
 set dbu [$block getDbUnitsPerMicron]
 foreach row [$block getRows] {

@@ -9,11 +9,19 @@
 # the spine. Port buffers, hold buffers, clock buffers, the scan enable tree and the trees of the
 # port row's wide nets (scripts/top_fanout.tcl) stay.
 
+# the spine's lowest row, above the routing band over the south row
 proc lift_spine_bottom {} {
-  set bottom 1e12
+  set edge 1e12
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "agg_tile" && [$inst getOrient] eq "R0"} {
-      set bottom [expr {min($bottom, [[$inst getBBox] yMax])}]
+      set edge [expr {min($edge, [[$inst getBBox] yMax])}]
+    }
+  }
+  set bottom 1e12
+  foreach row [[ord::get_db_block] getRows] {
+    set row_bottom [[$row getBBox] yMin]
+    if {$row_bottom >= $edge} {
+      set bottom [expr {min($bottom, $row_bottom)}]
     }
   }
   return $bottom

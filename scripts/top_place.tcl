@@ -68,18 +68,25 @@ proc put {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-# spine from the tiles
+# spine from the tiles, and its lowest row above the routing band over the south row
 set spine_bottom 1e9
 set spine_top 0
+set south_edge 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "agg_tile"} {
     continue
   }
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    set spine_bottom [expr {min($spine_bottom, [$box yMax] / double($dbu))}]
+    set south_edge [expr {min($south_edge, [$box yMax])}]
   } else {
     set spine_top [expr {max($spine_top, [$box yMin] / double($dbu))}]
+  }
+}
+foreach row [$block getRows] {
+  set row_bottom [[$row getBBox] yMin]
+  if {$row_bottom >= $south_edge} {
+    set spine_bottom [expr {min($spine_bottom, $row_bottom / double($dbu))}]
   }
 }
 

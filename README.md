@@ -25,18 +25,22 @@ tiles keep every layer, repair buffers between the port row and the spine stand 
 and the output heads' wide select and reset nets are built as trees. The output head loads
 through a select instead of a clock gate and takes `egr_ready` straight from its pin (RTL changes
 `58441cc` and `13d1276`, named to the tree-stage and global-route slack reports). At global route
-(top-grt-18) setup is -19.6 ps at SS and hold -0.7 ps at FF with no overflow; its detailed
-route top-route-5 left 68,576 violations after its first round, 26,529 after its second and
-24,038 after its third, and was stopped in its fourth, so the top has no routed database of this
-design yet. The open items, with their figures, are in `signoff/pending`.
+(top-grt-18) setup is -19.6 ps at SS and hold -0.7 ps at FF with no overflow. Its detailed route
+converges slowly: 68,576 violations after the first round, 26,529 after the second, and, taken up
+again from there, 8,530 after eight more (top-route-5 to top-route-7), most of them in the spine's
+lowest 10 um, where the ingress runs along the south edge among the rows' pins, rails and supply
+via stacks (record `runs/top-detailed-route.rst`). The 16 rows above the south row are now left
+empty as a routing band: on that floorplan (top-grt-23) the router's first round left 33,461
+violations, 8,313 after the second (26,529 before), most of them now higher in the spine, where its cells are densest, but setup at global route fell to -72.2 ps. The top has no routed database of
+this design yet. The open items, with their figures, are in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271` |
-| clock at SS, top | 1.0 GHz, slack >= 0 | global route of top-grt-18 (0 overflow): setup -19.6 ps, hold -0.7 ps at FF; its detailed route top-route-5 was stopped after three rounds (24,038 violations); before the port row, sign-off slack of top-route-4: setup -122.2 ps, hold -37.4 ps at FF (open) | top-grt-18 (sources of `13d1276`), record `top-global-route.rst` |
-| hold buffers, top | fewer than 4,000 | 6,635: 5,949 at the tree stage and 686 at global route; at the tree stage of top-cts-27 the ingress into retime A (2,048 endpoints, -41.9 ps at FF before repair, about two a bit) and the tile egress into the skids (about 1,870) (open) | top-grt-18, `13d1276`; classes from top-cts-27, record `top-global-route.rst` |
+| clock at SS, top | 1.0 GHz, slack >= 0 | global route of top-grt-18 (0 overflow): setup -19.6 ps, hold -0.7 ps at FF; its detailed route has not converged (8,530 violations after ten rounds, top-route-7); with the routing band (top-grt-23): setup -72.2 ps, hold +0.9 ps; before the port row, sign-off slack of top-route-4: setup -122.2 ps, hold -37.4 ps at FF (open) | top-grt-18 (sources of `13d1276`), top-grt-23 (band), records `top-global-route.rst`, `top-detailed-route.rst` |
+| hold buffers, top | fewer than 4,000 | 6,635: 5,949 at the tree stage and 686 at global route (7,622 with the routing band, top-grt-23); at the tree stage of top-cts-27 the ingress into retime A (2,048 endpoints, -41.9 ps at FF before repair, about two a bit) and the tile egress into the skids (about 1,870) (open) | top-grt-18, `13d1276`; classes from top-cts-27, record `top-global-route.rst` |
 | port registers from the mean | within 30 ps at every corner | on global-route wires (`make top-clocks`): -37.1 ps to +36.0 ps at SS, 113 of 2,733 beyond 30 ps; -25.6 ps to +31.5 ps at FF and -26.0 ps to +31.0 ps at TT, 1 beyond each (open) | top-grt-17 |
 | throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-5, `5649271` |
 | throughput, top | 64 rows per cycle | 64.000 | top bench workload run, `00dd0ef` |
@@ -50,7 +54,7 @@ design yet. The open items, with their figures, are in `signoff/pending`.
 | DRC, LVS, routing, tile | clean | 0 beyond stock markers, clean, clean | sign-off of tile-final-5 |
 | cells, tile | 26,000 planned, 52,000 ceiling | 38,801 at synthesis, 40,892 routed | tile-final-5 |
 | cells, top's own logic | 15,000 planned, 30,000 ceiling | 29,696 at synthesis, 27,760 without its 1,936 buffers, 13,035 flops (with the output register and chain ends); 50,672 after the tree and 4,820 hold buffers (top-cts-22); top-route-4 had 56,315 | top-synth-4, top-cts-22 |
-| DRC, LVS, routing, top | clean | before the port row, 20,653 router violations left after two rounds, 943 shorts at sign-off (open) | top-route-4 |
+| DRC, LVS, routing, top | clean | no routed database of the port row top: 8,530 router violations after ten rounds on top-grt-18 (top-route-7, stopped); 33,461 after the first round with the routing band (top-route-8); before the port row, 943 shorts at sign-off (open) | top-route-4, top-route-7, top-route-8 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile passes, top passes with 1 survivor | signoff mutants, `133290f` and `00dd0ef` |
 | coverage | 90% lines and branches | tile and top pass, also in CI | signoff coverage |
 
