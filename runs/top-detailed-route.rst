@@ -155,3 +155,71 @@ After two rounds top-route-8 stands where top-route-7 stood after ten. Its viola
 hold buffers, placed at density 0.6 in this run; top-place-22 took the densest bins from 85% to
 60% at density 0.45). The band is kept; the next runs join it with the lower density, and need the
 setup of top-grt-23 (-72.2 ps) repaired before a full detailed route.
+
+The full route of the band
+--------------------------
+
+top-route-9 routes top-grt-23 on 10 threads with no cap on its rounds. Its first two rounds
+repeat top-route-8 exactly; then the band's route converges within the guides' own rounds:
+
+======= =============== =========== ===========
+Round   Violations      Time        Memory
+======= =============== =========== ===========
+1       33,461          20 min 34 s 21.1 GB
+2       8,313           26 min 24 s 22.9 GB
+3       6,888           14 min 59 s
+4       768             10 min 8 s
+5       265             4 min 59 s
+6       163             2 min 51 s
+7       88              2 min 14 s
+8       68              2 min 9 s
+9       68              2 min 2 s
+10      killed          -           44.6 GB
+======= =============== =========== ===========
+
+The tenth round is the router's first on stubborn tiles. Its memory rose from 21 GB to 44.6 GB
+within half the round, and the kernel killed the run for want of memory, before it had written
+any database::
+
+  Out of memory: Killed process 30667 (openroad.bin) total-vm:49889832kB, anon-rss:48948364kB
+
+The 68 violations after round 9 were 30 shorts, 29 metal spacings and 9 others: 22 of them in one
+20 x 6.5 um bin at x = 260 to 280 um, y = 136 to 142 um (``gen_column[1].u_column_pack.in_record``
+nets, the column merge of tiles 1 and 5), 18 along the south edge under the egress pins and the
+rest scattered. The route and the ECO now stop after nine rounds (``TOP_ROUTE_ITERATIONS`` in
+``flow/agg_top/rules.mk``), and top-route-10 routes top-grt-23 again that way on 14 threads.
+
+Trials on the band: density, lift order, padding
+------------------------------------------------
+
+Three changes were tried on the netlist and floorplan of top-grt-23, each with the trial scripts
+of a working tree on ``ff55020`` (not in the flow):
+
+- top-place-24, top-cts-32 and top-grt-25: global placement at density 0.45, and the port row's
+  repair buffers lifted into the spine after repair_design, before repair_timing reads the wires
+  (they were lifted after it). top-grt-24, the first global route of top-cts-32, stopped with
+  GRT-0229 in repair_timing's first move, a buffer removal, after the lifted buffers had been
+  routed again in the closed route of repair_design; top-grt-25 takes it up from its global
+  route with ``-skip_buffer_removal``.
+- top-place-25, top-cts-33 and top-grt-26: as above, and every cell padded by one site on each
+  side in global placement and in every legalisation (``set_placement_padding -global``), so
+  that no two cells abut where the column packs' logic stood densest.
+
+=============================== ============ ============ ============ ======
+Stage                           top-grt-23   top-grt-25   top-grt-26   Unit
+=============================== ============ ============ ============ ======
+placement setup, hold           -2.4, +13.0  -3.2, +14.2  -3.4, +17.2  ps
+tree setup, hold                -18.2, +0.7  -34.4, -2.4  -13.3, -0.6  ps
+hold buffers, tree stage        6,084        6,312        6,515
+overflow                        0            0            0
+setup after repair_timing       -27.9        -30.9        -31.1        ps
+setup at the end                -72.2        -30.9        -31.1        ps
+hold at the end                 +0.9         -17.8        -5.2         ps
+hold buffers, global route      1,538        942          557
+cells                           55,167       54,150       54,052
+=============================== ============ ============ ============ ======
+
+Lifting the buffers before repair_timing keeps what it repaired: the gather into the output
+buffer's entries no longer misses, and the worst path is ``egr_ready`` into the output register's
+head (-31.1 ps in top-grt-26). Neither trial has been routed yet, and neither met the gate of
+20 ps, so the route of this session was made on top-grt-23.

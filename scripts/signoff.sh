@@ -20,9 +20,9 @@ step() {
 make LEVEL=agg_tile gds views || { echo "FAIL the tile does not build"; exit 1; }
 make top-gds || { echo "FAIL the top does not build"; exit 1; }
 
-# the sign-off command at every level
-step "signoff agg_tile" signoff run signoff/agg_tile.toml -j $jobs --out build/signoff/agg_tile
-step "signoff agg_top" signoff run signoff/agg_top.toml -j $jobs --out build/signoff/agg_top
+# the sign-off command at every level, each run's figures written to runs/signoff.csv
+step "signoff agg_tile" signoff run signoff/agg_tile.toml -j $jobs --out build/signoff/agg_tile --record
+step "signoff agg_top" signoff run signoff/agg_top.toml -j $jobs --out build/signoff/agg_top --record
 
 # the project's own checks
 for target in scan-shift four-state scan-shift-top four-state-top scan-paths flat-timing layout-checks \

@@ -41,9 +41,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# repair_design has an incremental route of its own, and repair_timing takes out no buffer, because
+# either way the global router's edge usage fell below zero (GRT-0229, runs top-grt-20 and
+# top-grt-24)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_design.rpt
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 detailed_placement
 set changed {}
