@@ -97,6 +97,17 @@ top-place-23 (routing band)      see record   placement    -2.4       -16.9     
 top-cts-31 (routing band)        see record   clock tree   -18.2      -144.0       +0.7       -         -       9,557 (own)
 top-grt-23 (routing band)        see record   global route -72.2      -            +0.9       0         -       10,191 (own)
 top-route-8 (two rounds)         see record   detail route -          -            -          -         8,313   10,191 (own)
+top-place-24 (trial)             see record   placement    -3.2       -42.2        +14.2      -         -       8,333 (own)
+top-cts-32 (trial)               see record   clock tree   -34.4      -347.4       -2.4       -         -       9,589 (own)
+top-grt-24 (GRT-0229)            see record   global route -          -            -          0         -       see record
+top-grt-25 (trial)               see record   global route -30.9      -1,367.2     -17.8      0         -       10,044 (own)
+top-place-25 (trial, padding)    see record   placement    -3.4       -68.0        +17.2      -         -       8,354 (own)
+top-cts-33 (trial, padding)      see record   clock tree   -13.3      -218.3       -0.6       -         -       9,673 (own)
+top-grt-26 (trial, padding)      see record   global route -31.1      -2,738.7     -5.2       0         -       10,032 (own)
+top-route-9 (killed)             see record   detail route -          -            -          -         68      10,191 (own)
+top-route-10                     ``992d69f``  detail route -          -            -          -         14      10,191 (own)
+top-eco-1 (stopped)              see record   ECO          -          -            -          -         -       see record
+top-route-10, final              see record   final        -85.8      -2,074.0     -72.2      -         14      10,191 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -118,6 +129,9 @@ top-grt-18          5,949        686              classes not read
 top-grt-19 (trial)  6,855        2,910            classes not read
 top-grt-22 (trial)  6,148        576              classes not read
 top-grt-23          6,084        1,538            classes not read
+top-grt-25 (trial)  6,312        942              classes not read
+top-grt-26 (trial)  6,515        557              classes not read
+top-route-10        6,084        1,538            misses on extracted wires in record ``top-route-10.rst``
 =================== ============ ================ ====================================================
 
 Records
@@ -141,6 +155,7 @@ Record                              What it decided
 ``top-port-row.rst``                the port row, the output register, the port row's trunk, hold classes
 ``top-global-route.rst``            the port row top's global route to no overflow; the heads' select; hold
 ``top-detailed-route.rst``          where the top's detailed route stalls; GRT-0229 in the repairs
+``top-route-10.rst``                the first routed port row top, its final stage and sign-off
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
@@ -149,7 +164,7 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
-top of top-route-4), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+top of top-route-10 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
 route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst`` and
 ``top-clock-branches.rst``. Hold figures of sign-off rows

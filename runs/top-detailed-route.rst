@@ -186,8 +186,34 @@ any database::
 The 68 violations after round 9 were 30 shorts, 29 metal spacings and 9 others: 22 of them in one
 20 x 6.5 um bin at x = 260 to 280 um, y = 136 to 142 um (``gen_column[1].u_column_pack.in_record``
 nets, the column merge of tiles 1 and 5), 18 along the south edge under the egress pins and the
-rest scattered. The route and the ECO now stop after nine rounds (``TOP_ROUTE_ITERATIONS`` in
-``flow/agg_top/rules.mk``), and top-route-10 routes top-grt-23 again that way on 14 threads.
+rest scattered.
+
+top-route-10 routes top-grt-23 again on 14 threads with ``TOP_ROUTE_ITERATIONS`` at 9
+(``flow/agg_top/rules.mk``). Its rounds repeat those of top-route-9 in count, and it too turned
+to stubborn tiles once the count stood at 68 for two rounds, whatever the cap. That round needed
+47.7 GB on 14 threads, more than the machine's 47 GB, and ran through only because 40 GB of swap
+space had been added to the machine while it ran. It ended with 14 violations after ten rounds
+and 1 h 19 min:
+
+======= =============== ===========
+Round   Violations      Time
+======= =============== ===========
+1       33,461          15 min 38 s
+2       8,313           19 min 57 s
+3       6,888           10 min 25 s
+4       768             7 min 7 s
+5       265             3 min 51 s
+6       163             2 min 43 s
+7       88              2 min 8 s
+8       68              2 min 5 s
+9       68              2 min 12 s
+10      14              12 min 59 s
+======= =============== ===========
+
+The 14 are 11 shorts and 3 spacings on M3, each between a signal wire and the supply: most of them
+at x = 207 and 243 um, y = 129 to 146 um, where the supply via stacks under the M7 straps land
+on M3 among the column packs' logic, and one at the south edge. Whether the stubborn round fits
+in memory at fewer threads (the flow's default is 8) was not tried.
 
 Trials on the band: density, lift order, padding
 ------------------------------------------------

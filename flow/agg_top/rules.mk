@@ -52,8 +52,9 @@ TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_balance.t
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl
 # rounds of the detailed router; a first pass may stop early and leave violations counted
-# The router's tenth round, its first on stubborn tiles, took its memory from 21 GB to 45 GB on
-# 10 threads and was killed (run top-route-9), so the route and the ECO stop after nine.
+# Once the count stands still the router turns to stubborn tiles, and that round took its memory
+# from 21 GB to 45 GB on 10 threads (run top-route-9, killed) and to 47.7 GB on 14 (top-route-10,
+# 14 violations left). With 9 here, top-route-10 ran ten rounds, the tenth on stubborn tiles.
 TOP_ROUTE_ITERATIONS ?= 9
 TOP_SETTINGS_route = TOP_ROUTE_ITERATIONS
 TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl constraints/agg_top.sdc \
