@@ -108,6 +108,7 @@ top-route-9 (killed)             see record   detail route -          -         
 top-route-10                     ``992d69f``  detail route -          -            -          -         14      10,191 (own)
 top-eco-1 (stopped)              see record   ECO          -          -            -          -         -       see record
 top-route-10, final              see record   final        -85.8      -2,074.0     -72.2      -         14      10,191 (own)
+top-route-10, sign-off           ``992d69f``  sign-off     -85.8      -2,075       -72.2      -         14      10,191 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -166,7 +167,9 @@ Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per un
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
 top of top-route-10 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
-route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst`` and
-``top-clock-branches.rst``. Hold figures of sign-off rows
+route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst``,
+``top-clock-branches.rst`` and ``top-route-10.rst``; the run of top-route-10 gives ``SIGNOFF FAIL
+agg_top``, its summary lines are in ``agg_top-route-10-signoff.txt`` and its figures, written with
+``--record``, in ``signoff.csv``. Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.

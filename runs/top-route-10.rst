@@ -100,6 +100,11 @@ scan-shift-top   passes: 40 chains, 72,555 flops
 four-state-top   passes: control outputs known from cycle 7
 scan-paths       fails: scan_in[32] to scan_in[39] each reach the D pin of their chain's end
                  register as well as the first flop's SI
+flat-timing      fails: setup -85.76 ps at SS, hold -72.24 ps at SS and -64.45 ps at FF,
+                 tile-to-top hold -6.55 ps at FF, 48 unconstrained endpoints in func and capture
+                 (the chains' first flops and the top chains' end registers); top-to-tile hold
+                 passes
+ir-instances     stops with ``PSM-0069`` on the cut-off rails
 ================ ============================================================================
 
 The scan-paths finding is a fault of the design since the chain-end registers came in at
@@ -108,3 +113,29 @@ stitched, and the stitch keeps that D and gives the register's SI the last flop.
 capture the end register takes scan_in through its D, a path that the SDC's false path from
 scan_in covers, and in capture the bit that it loads is not timed. The check was last run on
 top-route-4, before that change.
+
+Sign-off
+--------
+
+``signoff run signoff/agg_top.toml -j 8 --record`` on the final database ran for about 1 h 40 min and
+gives ``SIGNOFF FAIL agg_top``; its summary lines are in ``agg_top-route-10-signoff.txt`` and its
+figures, the top's first row, in ``signoff.csv``. Twenty checks pass, among them the bench, the
+mutants, equivalence, the constraints, the power and the DRC deck (nothing beyond the rules that
+stock blocks break, on 341 of the die's 1,705 windows). The rest:
+
+============ ======= ========================================================================
+Check        Verdict What fails
+============ ======= ========================================================================
+slack        open    setup -85.8 ps at SS (119 endpoints), hold -72.2 ps at SS, -64.5 ps at FF
+                     (2,572 endpoints)
+clocks       open    port-register skew 84.5 ps at SS (532 of 2,727 over 50 ps); clock-pin slew
+                     97.5 ps at TT (8 pins over 60 ps)
+electrical   open    slew over 320 ps at 2,691 pins at SS (worst 721 ps)
+routing      open    the router's 14 violations
+lvs          open    2 shorts (VDD and VSS to signal nets)
+grid         fail    1,002 pins and shapes of each supply cut off (the port row's lowest rails)
+ir           error   VDD and VSS not in one piece, so no drop
+crossings    fail    8 unlisted: scan_in[32] to scan_in[39] into their chain ends' D pins
+drc, record  fail    the pending rows ``agg_top:drc`` and ``agg_top:record`` had nothing under
+                     them and are removed
+============ ======= ========================================================================
