@@ -23,7 +23,8 @@ both rows turn their port edge toward the spine between them. Heights are measur
 Region                 Extent in y (um)          Contents
 ====================== ========================= ===========================================================
 port row               0 to 12.960               retime A, output registers, second credit registers, port
-                                                 buffers and the port row's clock trunk, 48 cell rows
+                                                 buffers and the port row's clock trunk, 46 cell rows
+                                                 from y = 0.540 um
 south row              12.960 to 117.450         tiles 0 to 3
 spine                  117.450 to 191.700        the rest of the top's logic, 275 cell rows
 north row              191.700 to 296.190        tiles 4 to 7

@@ -484,7 +484,9 @@ keep-out around each tile, because a cell there would pull the horizontal gather
 tall. The spine's lowest 4.32 um, along the south row, hold no rows: the ingress comes down from M7
 there and runs along the south edge to its tile, and without the rows' pins, rails and supply via
 stacks the detailed router's first round left half the violations (record top-detailed-route). The
-outline below is that of the placed top (run top-place-15).
+two rows at the die's south edge are left out as well, because the M7 straps begin above their
+rails and no via stack reaches them (record top-route-10). The outline below
+is that of the placed top (run top-place-15).
 
 ====================== ===========================================================
 Region                 Size

@@ -109,6 +109,7 @@ top-route-10                     ``992d69f``  detail route -          -         
 top-eco-1 (stopped)              see record   ECO          -          -            -          -         -       see record
 top-route-10, final              see record   final        -85.8      -2,074.0     -72.2      -         14      10,191 (own)
 top-route-10, sign-off           ``992d69f``  sign-off     -85.8      -2,075       -72.2      -         14      10,191 (own)
+top-place-26 (two rows out)      see record   placement    -0.5       -0.5         +19.0      -         -       8,335 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them

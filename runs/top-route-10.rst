@@ -89,6 +89,13 @@ cells along those rails have a supply pin that reaches no bump.
 This has been so since the port row came in; no run before this one reached a grid check of the
 port row top.
 
+``scripts/top_floorplan.tcl`` now leaves those two rows out, so the port row starts at
+y = 0.54 um, and ``scripts/top_place.tcl`` puts the port buffers and registers from that row up.
+top-place-26 places the netlist of top-grt-23 on that floorplan: setup -0.5 ps and hold +19.0 ps
+on placement estimates, ``check_power_grid`` finds VDD and VSS each in one piece with no
+instance cut off (on the floorplan of top-grt-23 it finds the two rails cut off), and
+``make top-check`` passes. That floorplan has not been routed yet.
+
 Project checks
 --------------
 

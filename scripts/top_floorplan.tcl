@@ -103,8 +103,16 @@ set south_band [expr {16 * $row_height}]
 set spine_bottom [expr {$south_y + $tile_height + $south_band}]
 set spine_top $north_y
 set dbu [$block getDbUnitsPerMicron]
+# The M7 straps begin at y = 0.513 um and 0.783 um, above the rails of the two lowest rows
+# (y = 0 and 0.27 um), which then got no via stack, and 1,002 supply pins of each net were cut
+# off from the grid (sign-off of top-route-10). The port row starts at its third row.
+set port_bottom [expr {2 * $row_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] < round($port_bottom * $dbu)} {
+    odb::dbRow_destroy $row
+    continue
+  }
   if {[$box yMax] <= round($port_row * $dbu)} {
     continue
   }

@@ -180,6 +180,12 @@ foreach inst [$block getInsts] {
   }
 }
 set port_rows [expr {int(round($port_top / $row_height))}]
+
+# the port row's lowest row (the floorplan leaves the two at the die edge out)
+set port_floor $port_rows
+foreach row [$block getRows] {
+  set port_floor [expr {min($port_floor, round([[$row getBBox] yMin] / ($row_height * $dbu)))}]
+}
 set port_cells [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^gen_tile\\?\[\d+\\?\]\.u_retime_pin\.|^gen_stream\\?\[\d+\\?\]\.u_output_register\.|^gen_tile\\?\[\d+\\?\]\.u_credit_return\.credit_out} [$inst getName]]} {
@@ -272,7 +278,7 @@ dict for {lane members} $lanes {
     if {[dict exists $located $register]} {
       continue
     }
-    set y [expr {$row_height * (4 + $index % ($port_rows - 4))}]
+    set y [expr {$row_height * ($port_floor + 4 + $index % ($port_rows - $port_floor - 4))}]
     put $register $x $y
     dict set located $register [list $x $y]
     lappend placed $register
@@ -286,7 +292,7 @@ puts "port row: [llength $placed] pin registers above their pins"
 set index 0
 foreach entry [lsort -real -index 0 $port_buffers] {
   lassign $entry x buffer
-  set y [expr {$row_height * ($index % 4)}]
+  set y [expr {$row_height * ($port_floor + $index % 4)}]
   put $buffer $x $y
   dict set located $buffer [list $x $y]
   lappend placed $buffer

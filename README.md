@@ -11,7 +11,7 @@ packs the tile outputs onto two egress streams of four groups a beat. There are 
 
 The design as a whole is not signed off. The tile (`agg_tile`) is signed off: its whole sign-off
 run on tile-final-5 gives `SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87%
-utilization). The top (`agg_top`) has a port row of 48 cell rows along the south edge for its
+utilization). The top (`agg_top`) has a port row of cell rows along the south edge for its
 port registers, clocked from a trunk of its own (record `runs/top-port-row.rst`), and a band of
 16 empty rows above the south row of tiles for the ingress wires (record
 `runs/top-detailed-route.rst`). Its first routed database of that design is top-route-10, the
@@ -22,8 +22,9 @@ stage, the GDS and a whole sign-off run with `--record` were made on the route a
 setup -85.8 ps and hold -72.2 ps, 14 router violations, port-register skew 84.5 ps, and two
 faults older than this run, the port row's two lowest rails cut off from the grid and the top
 chains' end registers fed from scan_in behind its false path (summary lines in
-`runs/agg_top-route-10-signoff.txt`, figures in `runs/signoff.csv`). The
-open items, with their figures and causes, are in `signoff/pending`.
+`runs/agg_top-route-10-signoff.txt`, figures in `runs/signoff.csv`). The floorplan now leaves
+the two rows at the die edge out, and the placed top of that floorplan (top-place-26) has each
+supply in one piece; it has not been routed yet. The open items, with their figures and causes, are in `signoff/pending`.
 
 ## Targets
 
