@@ -7,7 +7,10 @@ set chains 8
 # chain ends
 # Every chain ends in a register beside the west pins, which the RTL feeds from the tile's scan_out
 # or, for the top's own chains, from scan_in. Its SI takes the same net as its D, so that it shifts
-# exactly as it captures, and it stays out of the top's chains.
+# exactly as it captures, and it stays out of the top's chains. A top chain's end takes the last
+# flop on D as well as on SI, so that scan_in reaches only the first flop's SI, as in the tiles.
+# Left on scan_in, the D pin was a functional path behind the false path from scan_in, and eight
+# unlisted crossings in sign-off (run top-route-10).
 set chain_ends [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^scan_out\\?\[(\d+)\\?\]\$} [$inst getName] -> port]} {
@@ -127,8 +130,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
-  # the last flop feeds the chain end's SI
+  # the last flop feeds the chain end's SI and D
   [$end findITerm SI] connect $previous
+  [$end findITerm D] connect $previous
   puts $chain_file "$port $position [$end getName] end"
   puts "scan chain $port: $position flops and the chain end, scan_out [expr {$position % 2 ? "inverted" : "upright"}]"
 }
