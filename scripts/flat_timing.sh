@@ -113,7 +113,7 @@ paths() {
 rows=$work/rows.txt
 echo "mode corner paths check slack_ps startpoint endpoint" > $rows
 figures=$work/figures.txt
-echo "mode corner runtime_s peak_memory_mb top_registers tile_registers partially_annotated" > $figures
+echo "mode corner runtime_s peak_memory_mb top_registers tile_registers partially_annotated behind_scan_in_false_path" > $figures
 for mode in $modes; do
   for corner in $corners; do
     results=$work/$mode/$corner
@@ -136,7 +136,8 @@ for mode in $modes; do
     read -r _ runtime < <(grep '^runtime_s' $results/session.txt)
     read -r _ memory < <(grep '^peak_memory_mb' $results/session.txt)
     read -r _ top_registers tile_registers < <(grep '^registers' $results/session.txt)
-    echo "$mode $corner $runtime $memory $top_registers $tile_registers ${partial:--}" >> $figures
+    read -r _ behind < <(grep '^behind_scan_in_false_path' $results/session.txt)
+    echo "$mode $corner $runtime $memory $top_registers $tile_registers ${partial:--} ${behind:--}" >> $figures
     for report in setup hold into_tiles out_of_tiles; do
       case $report in
         setup) label=all types=max ;;

@@ -54,7 +54,7 @@ unset_case_analysis $tile_clocks
 set_propagated_clock [all_clocks]
 
 # checks
-check_setup -verbose > $results/check_setup.rpt
+check_setup -verbose > $results/check_setup_all.rpt
 report_parasitic_annotation -report_unannotated > $results/annotation.rpt
 
 # worst paths
@@ -76,6 +76,66 @@ report_checks -path_delay min_max -from $top_registers -to $tile_registers \
 report_checks -path_delay min_max -from $tile_registers -to $top_registers \
   -format full_clock_expanded > $results/out_of_tiles.rpt
 
+# unconstrained endpoints
+# In func and capture the constraints declare the paths from scan_in false, so the chains' first
+# flops are unconstrained at SI by a written exception. Those that the same check finds timed once
+# that exception is taken away are counted apart; any other endpoint without a constraint fails.
+proc unconstrained_endpoints {file} {
+  set source [open $file]
+  set pins {}
+  set inside 0
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^  (\S+)$} $line -> pin]} {
+      lappend pins $pin
+    } else {
+      set inside 0
+    }
+  }
+  close $source
+  return $pins
+}
+set behind 0
+set source [open $results/check_setup_all.rpt]
+set all_lines [split [string trimright [read $source] "\n"] "\n"]
+close $source
+set kept $all_lines
+if {$mode ne "shift"} {
+  unset_path_exceptions -from [get_ports scan_in*]
+  check_setup -verbose > $results/check_setup_without_scan_in_exception.rpt
+  set still [unconstrained_endpoints $results/check_setup_without_scan_in_exception.rpt]
+  set kept {}
+  set left 0
+  set inside 0
+  foreach line $all_lines {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set inside 1
+      continue
+    }
+    if {$inside && [regexp {^  (\S+)$} $line -> pin]} {
+      if {$pin in $still} {
+        lappend kept $line
+        incr left
+      } else {
+        incr behind
+      }
+      continue
+    }
+    set inside 0
+    lappend kept $line
+  }
+  if {$left > 0} {
+    set kept [linsert $kept 0 "Warning: $left unconstrained endpoints outside the false path from scan_in."]
+  }
+}
+set report [open $results/check_setup.rpt w]
+if {[llength $kept] > 0 && [string trim [join $kept ""]] ne ""} {
+  puts $report [join $kept "\n"]
+}
+close $report
+puts "flat: $behind unconstrained endpoints behind the false path from scan_in"
+
 # runtime and memory
 set status [open /proc/self/status]
 regexp {VmHWM:\s+(\d+) kB} [read $status] -> peak
@@ -84,4 +144,5 @@ set figures [open $results/session.txt w]
 puts $figures "runtime_s [expr {([clock milliseconds] - $start) / 1000}]"
 puts $figures "peak_memory_mb [expr {$peak / 1024}]"
 puts $figures "registers [llength $top_registers] [llength $tile_registers]"
+puts $figures "behind_scan_in_false_path $behind"
 close $figures
