@@ -391,7 +391,10 @@ balanced about 20 ps before the mean, every ingress port buffer is the kit's slo
 about 45 ps of hold and ``egr_ready`` has the most time into the head's load select. The port row's
 trunk is a chain of buffers about 50 um apart from the foot of the spine down the west margin and along
 the row to its middle. Repeated wires of about 200 um had made the row 17.5 ps later against the mean
-at FF than at SS, because their delay barely moves between corners (record top-port-row). The tiles'
+at FF than at SS, because their delay barely moves between corners (record top-port-row). The leg
+down the west margin crosses the south row, 116 um without a row for a buffer, so the trunk is routed
+at double width and spacing. At single spacing that leg took 74 ps at SS on extracted wires against
+47 ps on the estimates that the balance reads (run top-route-10). The tiles'
 registers are balanced 30 ps after the top's, because level with them the tiles' outputs into the tile
 skids fell short of hold at FF at 2,900 endpoints by up to 45 ps while no path into a tile did (run
 top-cts-15). Hold is then repaired at both corners with the same delay buffer.
@@ -526,8 +529,11 @@ in the spine between retime A and retime B. Over the south row
 M7 carries these buses, the top's M7 straps and the via stacks from M8. The tile abstract blocks the
 tile's routing layers, so these buses must stay on M7 there. A global-route trial on the placed top of
 run top-place-2 routed the gather on the spine's horizontal layers, with 26 gcell overflows in the spine,
-but took parts of the ingress and egress pin nets on M3 and M5 over the south row. The routing of the top
-must keep those nets on M7 over the south row, and this is not done yet.
+but took parts of the ingress and egress pin nets on M3 and M5 over the south row. The global route
+of the top therefore has no capacity on M2 to M6 over the tiles of the south row, and none on M2 to M4
+in its channels and margins, where the nets that do not fit on M7 cross on M5. On M3 a crossing of
+120 um has 4.4 kOhm, which no buffer can break since the row holds no cell rows, and in run
+top-route-10 the 1,679 nets routed that way gave most of the 2,691 pins over the slew limit.
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The tile's 544 ports lie on
 M5 along its spine edge, one per 0.192 um, in the order below, measured from the tile's west end in its

@@ -147,7 +147,9 @@ proc balance_branch_means {means} {
 
 # Registers without a clock gate share leaf nets of the tree with the gates' clock pins, and
 # such a leaf cannot be delayed without moving the gates, so the output buffer's state flops
-# sat 160 ps ahead of the mean. Each such group of registers gets a leaf buffer of its own.
+# sat 160 ps ahead of the mean. Each such group of registers gets a leaf buffer of its own for
+# every 40 um square that it touches. One buffer for a group spread over 150 um gave a clock-pin
+# slew of 97.5 ps at TT against the limit of 60 ps (run top-route-10).
 proc balance_split_leaves {} {
   set block [ord::get_db_block]
   set mixed [dict create]
@@ -168,19 +170,27 @@ proc balance_split_leaves {} {
       }
     }
     if {!$other} continue
-    set x 0.0
-    set y 0.0
+    set square [expr {40 * [$block getDbUnitsPerMicron]}]
+    set groups [dict create]
     foreach inst $registers {
       lassign [$inst getLocation] inst_x inst_y
-      set x [expr {$x + $inst_x}]
-      set y [expr {$y + $inst_y}]
+      dict lappend groups "[expr {$inst_x / $square}] [expr {$inst_y / $square}]" $inst
     }
-    set count [llength $registers]
-    incr split_count
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-      -load_pins [lmap inst $registers {get_pins [$inst getName]/CLK}] \
-      -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
-      -buffer_name clock_leaf_$split_count -net_name clock_leaf_net_$split_count
+    dict for {key group} $groups {
+      set x 0.0
+      set y 0.0
+      foreach inst $group {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+      set count [llength $group]
+      incr split_count
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        -load_pins [lmap inst $group {get_pins [$inst getName]/CLK}] \
+        -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
+        -buffer_name clock_leaf_$split_count -net_name clock_leaf_net_$split_count
+    }
   }
   puts "balance: $split_count leaves of ungated registers split from the clock gates' nets"
 }
@@ -235,7 +245,7 @@ proc balance_domains {routed rounds prefix} {
     incr total $inserted
     if {$routed} {
       detailed_placement
-      global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_${prefix}_$round.rpt
+      global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/grt_congestion_${prefix}_$round.rpt
     }
     estimate_parasitics $parasitics
     set before $means

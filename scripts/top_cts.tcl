@@ -105,6 +105,17 @@ foreach point $trunk_points {
 }
 puts "port row trunk: $trunk_count buffers to [format %.1f $middle_x] um"
 
+# The trunk runs at double width and spacing. At single spacing its 116 um leg down the west edge,
+# which no row lets a buffer break, took 74 ps at SS on extracted wires against the 47 ps that the
+# balance read on the estimates, and the port row came that much late (run top-route-10). The
+# global-route estimate reads the rule's width, so the balance sees the leg as built.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+[output_net clock_port_root] setNonDefaultRule $trunk_rule
+for {set index 1} {$index < $trunk_count} {incr index} {
+  [output_net clock_port_trunk_${index}_buffer] setNonDefaultRule $trunk_rule
+}
+
 # clock tree
 # Clock wires are estimated on M5, whose 19 ohm/um the platform's 51 ohm/um default overstates.
 set_wire_rc -clock -layer M5

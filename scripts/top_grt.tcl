@@ -6,12 +6,6 @@ read_db $::env(TOP_BUILD)/[expr {$resume ? "grt_global.odb" : "cts.odb"}]
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-# The global router takes a layer as blocked over a macro when the layer below is obstructed
-# there and the layer above lies outside the routing range, so with M7 as the top layer it
-# gave M7 over the tiles no capacity and the pin nets fell onto M3 and M5. M8 is named as the
-# top layer with no capacity instead, so that M7 over the tiles keeps its tracks and no signal
-# is given M8.
-set_routing_layers -signal M2-M8 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
 set block [ord::get_db_block]
@@ -41,11 +35,14 @@ if {!$resume} {
   # In the port row the gates' copies of retime A and of the output register lie side by side, and
   # with double spacing on their nets the router gave it up on one net a round and started its
   # rounds again, so that it did not end in 52 rounds (run top-grt-15). The row's clock nets are
-  # routed at single spacing from the start.
+  # routed at single spacing from the start. The port row's trunk keeps its own rule.
   set port_top [expr {13.0 * $dbu}]
   set row_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {[[$net getNonDefaultRule] getName] eq "clock_trunk"} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -59,47 +56,9 @@ if {!$resume} {
   puts "double spacing taken off $row_nets clock nets in the port row"
 }
 
-# the south row, from the tiles
-set row_bottom 1e9
-set row_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "agg_tile" && [$inst getOrient] eq "R0"} {
-    set box [$inst getBBox]
-    set row_bottom [expr {min($row_bottom, [$box yMin])}]
-    set row_top [expr {max($row_top, [$box yMax])}]
-  }
-}
-set die [$block getDieArea]
-
-# gcells that straddle the row's edges also serve the tile pins and the margin, so the
-# region stops about two gcells short of them
-set edge [expr {round(1.2 * $dbu)}]
-set row_bottom [expr {$row_bottom + $edge}]
-set row_top [expr {$row_top - $edge}]
-
-# Over the south row the tiles own M1 to M6, and the pin nets cross it on M7. The tile abstract
-# blocks those layers, yet the router still assigned pin nets to M3 and M5 there, so their
-# capacity over each tile of the row is taken away outright. The channels between the tiles
-# keep every layer: the router halves M7 over the tiles, as a layer above an obstructed one that
-# needs wide vias, and with the channels' lower layers taken too the nets across the row
-# overflowed M7 over the middle tiles by one track in 10,000 gcells (probe on top-cts-23).
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "agg_tile" && [$inst getOrient] eq "R0"} {
-    set box [$inst getBBox]
-    set tile_region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $row_bottom] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns $row_top]]
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment $tile_region -layer $layer -adjustment 1.0
-    }
-  }
-}
+source [file dirname [info script]]/top_grt_layers.tcl
 
 # global route
-# M7 keeps its whole capacity, because over the rows it is the only layer and carries one
-# pin net for each 0.2 um of the south edge
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0
-set_global_routing_layer_adjustment M8 1.0
 if {!$resume} {
   pin_access
   # The overflow fell to 34 gcells in 50 rounds on the clock-tree top of run top-grt-5, and the
@@ -154,19 +113,29 @@ report_worst_slack -min -digits 1
 # Outside one, repair_design (which reports only at its end) had not ended after 45 minutes (run
 # top-grt-17); within one it took 534 s on 4 threads on that design and about 10 minutes in
 # top-grt-18.
+# The port row's repair buffers are lifted before repair_timing reads the wires. Lifted after it,
+# they undid its work on the gather into the output buffers: setup went from -27.9 ps to -72.2 ps
+# (run top-grt-23). Those that repair_timing itself puts in the row are lifted after it.
+# Each incremental route ends with two rounds against overflow. Left to the router's default, the
+# first one, in the balance on global-route wires, was still working on the 7 gcells of overflow
+# that the global route had left after 20 minutes (run top-grt-27).
+source [file dirname [info script]]/top_lift.tcl
 global_route -start_incremental
 repair_design
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_design.rpt -verbose
-# repair_timing starts from a route in which every net that repair_design changed has its wires:
-# in one incremental route with repair_design, its first move took out a net not yet routed again
-# and the router's edge usage fell below zero (GRT-0229, run top-grt-20)
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-source [file dirname [info script]]/top_lift.tcl
 lift_port_row_buffers
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/grt_congestion_design.rpt -verbose
+# repair_timing starts from a route in which every net that repair_design changed has its wires:
+# in one incremental route with repair_design, its first move took out a net not yet routed again
+# and the router's edge usage fell below zero (GRT-0229, run top-grt-20). Its first move, taking
+# out a buffer, did the same after the lifted buffers had been routed again (run top-grt-24), so
+# it removes none.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+lift_port_row_buffers
+detailed_placement
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -178,7 +147,7 @@ source [file dirname [info script]]/top_hold.tcl
 global_route -start_incremental
 bulk_hold 5 20
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_hold.rpt -verbose
+global_route -end_incremental -congestion_iterations 2 -allow_congestion -congestion_report_file $reports/grt_congestion_hold.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -403,8 +403,10 @@ foreach row [$block getRows] {
   }
 }
 # The placer diverged twice once the overflow fell below 0.2 (wirelength doubled in one run),
-# and the spine is a third full, so it stops at 0.25 and legalisation takes the rest.
-global_placement -density 0.6 -overflow 0.25 -timing_driven -routability_driven -pad_left 0 -pad_right 0
+# so it stops at 0.25 and legalisation takes the rest. At a density of 0.6 the skids and their
+# hold buffers filled 20 x 6.5 um bins to 85% at the spine's south edge, where the detailed
+# router left most of its violations (runs top-route-6 and top-route-8).
+global_placement -density 0.45 -overflow 0.25 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 foreach spec $port_row_specs {
   odb::dbRow_create $block {*}$spec
 }

@@ -38,3 +38,9 @@ proc tile_insertion {corner} {
   }
   return [expr {($rise + $fall) / 2}]
 }
+
+# legalisation
+# Every cell keeps a free site on each side. Abutted, the column packs' logic and the skids'
+# hold buffers left most of the detailed router's end-of-line and short violations on M2 and M3
+# (run top-route-9).
+set_placement_padding -global -left 1 -right 1

@@ -48,16 +48,16 @@ TOP_INPUTS_place = scripts/top_setup.tcl scripts/top_place.tcl scripts/top_gates
 TOP_INPUTS_picture = scripts/top_picture.tcl
 TOP_INPUTS_cts = scripts/top_setup.tcl scripts/top_cts.tcl scripts/top_balance.tcl scripts/top_hold.tcl scripts/top_cells.tcl scripts/top_lift.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
-TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_balance.tcl scripts/top_hold.tcl scripts/top_cells.tcl scripts/top_lift.tcl constraints/agg_top.sdc \
+TOP_INPUTS_grt = scripts/top_setup.tcl scripts/top_grt.tcl scripts/top_grt_layers.tcl scripts/top_balance.tcl scripts/top_hold.tcl scripts/top_cells.tcl scripts/top_lift.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
-TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl
+TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl scripts/top_guides.tcl
 # rounds of the detailed router; a first pass may stop early and leave violations counted
 # Once the count stands still the router turns to stubborn tiles, and that round took its memory
 # from 21 GB to 45 GB on 10 threads (run top-route-9, killed) and to 47.7 GB on 14 (top-route-10,
 # 14 violations left). With 9 here, top-route-10 ran ten rounds, the tenth on stubborn tiles.
 TOP_ROUTE_ITERATIONS ?= 9
 TOP_SETTINGS_route = TOP_ROUTE_ITERATIONS
-TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl constraints/agg_top.sdc \
+TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl scripts/top_grt_layers.tcl scripts/top_guides.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_SETTINGS_eco = TOP_ROUTE_ITERATIONS
 TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
