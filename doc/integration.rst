@@ -8,10 +8,10 @@ defined in the Interface document and the structure of the block in the Specific
 
 The layout described here is that of the Specification (Floorplan), with the port row under the south
 row, output registers at the egress pins and every scan chain ending beside the west pins. That layout
-has been placed (run top-place-15) but not yet routed, and its outline, pin positions, bump map and scan
-chains are given from the placed top. Figures that need the routed block are taken from run top-route-4,
-the newest routed top, which has the older outline of 543.294 x 291.330 um without the port row. Each
-table names its run, and the release run replaces the figures of top-route-4.
+has been routed (run top-route-11, not signed off), and its outline, pin positions, bump map and scan
+chains are given from it. The IR drop per instance and the clock are those of top-route-11. The port
+timing figures are still those of run top-route-4, the last routed top with the older outline of 543.294 x
+291.330 um without the port row. Each table names its run, and the release run replaces these figures.
 
 Outline
 -------
@@ -130,25 +130,25 @@ gives the mean and the clock tree paths that the Liberty of each corner states a
 figures are the earliest and latest arrival at the top's registers, without on-chip variation. Each
 timing model was written in an OpenROAD session of its own from the routed database, its extracted SPEF
 and the flow mode's constraints, with the clock propagated and ``clk`` left undriven, so that the chip's
-own driver is not counted twice (run top-route-4 with the views of tile-final-5, ``make handoff``).
+own driver is not counted twice (run top-route-11 with the views of tile-final-5, ``make handoff``).
 
 =========== ======================= ======================= ================================ =================
 Corner      Liberty minimum clock   Liberty maximum clock   Mean arrival at the top's        Tile clock pins,
             tree path, rise (ps)    tree path, rise (ps)    registers, to be matched (ps)    arrival (ps)
 =========== ======================= ======================= ================================ =================
-SS          580.7                   725.0                   630.9                            382.9 to 461.5
-TT          446.3                   561.7                   488.4                            295.8 to 359.8
-FF          367.7                   467.1                   406.5                            243.1 to 304.7
+SS          397.4                   705.9                   647.4                            414.2 to 449.2
+TT          313.2                   548.8                   499.5                            324.5 to 355.0
+FF          257.9                   457.9                   414.8                            266.4 to 301.4
 =========== ======================= ======================= ================================ =================
 
-The mean arrival is the midpoint of the early and late rising edge, averaged over the 11,901 registers
-of the top in top-route-4, as the port budgets take it. With the 5% derates of the constraints the top's registers
-receive the edge from 551.6 ps to 761.3 ps at SS. The tiles' registers lie their own insertion delay
-behind the tile clock pins, 179.9 ps to 245.3 ps at SS by the tile's Liberty. In the new layout they are
-balanced 30 ps after the top's registers, and the port row's registers 15 ps before the mean
-(Specification, Clock tree of the top). The registers on port paths are to lie within 30 ps of the mean at every corner
-(Specification, Timing budgets), and sign-off holds them within 50 ps. In top-route-4 41 of the 3,376
-port registers lie further than 50 ps from the mean at SS, with a skew of 84.3 ps, so this is open.
+The mean arrival is the midpoint of the early and late rising edge, averaged over the 13,035 registers
+of the top in top-route-11 on its extracted wires (``make top-clocks``), as the port budgets take it.
+Those registers receive the edge from 617.6 ps to 708.3 ps at SS. The tiles' registers lie their own
+insertion delay behind the tile clock pins, 179.9 ps to 245.3 ps at SS by the tile's Liberty, and come
+30.2 ps to 65.2 ps after the top's mean at SS. The registers on port paths are to lie within 30 ps of
+the mean at every corner (Specification, Timing budgets), and sign-off holds them within 50 ps. In
+top-route-11 they lie from -22.2 ps to +57.7 ps of the mean at SS, 258 of the 2,733 beyond 30 ps, so
+this is open.
 
 Port timing
 -----------
@@ -282,8 +282,9 @@ Chains              Contents                                            Length i
                     the chain-end register                              and 38, 1,626 for 34, 37 and 39
 =================== =================================================== ================================
 
-The lengths of the top's own chains are those of the placed new layout, whose scan stitch the later
-stages keep. In top-route-4, before the output registers and the chain-end registers, they were 1,487
+The lengths of the top's own chains are those of top-route-11, whose scan stitch is made at placement
+and kept by the later stages. A chain-end register takes the chain's last flop on both its functional
+and its scan input, so ``scan_in`` reaches only the first flop of its chain. In top-route-4, before the output registers and the chain-end registers, they were 1,487
 and 1,488 flops. The new layout has 72,555 flops in its chains in all.
 
 The kit's scan flop has only an inverted output, so a chain inverts at some of its links. The netlist
@@ -345,50 +346,38 @@ The tile pitch is not a multiple of the bump pitch, so the four tiles of a row m
 four offsets, and each instance is analysed alone (``make ir-instances``). The tile's drop is computed
 with the tile fed at that instance's own M7-to-M6 vias, and added to the top's drop at the same tile.
 
-The figures below are those of run top-route-4 with tile-final-5. The activity is that of the tile
-bench's workload run (seed 1, 3,147 cycles on the tile's final netlist, at TT), which gives 17.99 mW a
-tile. The top's cells draw 87.61 mW, with their ingress ports and the tiles' egress data toggling at the
-rates of that run. The offset is that of the bump array from the tile's origin in the tile's own frame,
-and the net is that of the bump at the offset.
+The figures below are those of run top-route-11 with tile-final-5 (``make ir-instances``, excerpt in
+``runs/agg_top-route-11-ir.txt``). The activity is that of the tile bench's workload run (seed 1,
+3,147 cycles on the tile's final netlist, at TT), which gives 17.99 mW a tile. The top's cells draw
+100.26 mW, with their ingress ports and the tiles' egress data toggling at the rates of that run. The
+offset is that of the bump array from the tile's origin in the tile's own frame, and the net is that of
+the bump at the offset.
 
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
 Instance    Orient Bump offset dx, dy (um) Net     Rail   Top (mV)   Tile (mV)   Total (mV)   Total
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
-``u_tile0`` R0     17.327, 16.615          VDD     VDD    11.05      4.27        15.32        2.188%
-                                                   VSS    11.91      4.77        16.69        2.384%
-``u_tile1`` R0     30.815, 16.615          VSS     VDD    11.10      5.02        16.12        2.303%
-                                                   VSS    14.41      4.54        18.95        2.708%
-``u_tile2`` R0     44.303, 16.615          VDD     VDD    13.75      4.10        17.85        2.550%
-                                                   VSS    10.86      4.47        15.33        2.190%
-``u_tile3`` R0     7.791, 16.615           VDD     VDD    11.82      4.27        16.09        2.298%
-                                                   VSS    11.58      4.77        16.35        2.336%
-``u_tile4`` MX     17.327, 16.615          VSS     VDD    10.06      4.27        14.33        2.047%
-                                                   VSS    11.56      4.77        16.34        2.334%
-``u_tile5`` MX     30.815, 16.615          VDD     VDD    10.71      5.02        15.73        2.247%
-                                                   VSS    13.30      4.54        17.84        2.549%
-``u_tile6`` MX     44.303, 16.615          VSS     VDD    13.10      4.10        17.20        2.457%
-                                                   VSS     9.84      4.47        14.31        2.044%
-``u_tile7`` MX     7.791, 16.615           VSS     VDD    10.56      4.27        14.83        2.119%
-                                                   VSS    11.18      4.77        15.95        2.278%
+``u_tile0`` R0     17.327, 12.160          VDD     VDD    10.99      4.27        15.27        2.181%
+                                                   VSS    12.28      4.77        17.05        2.436%
+``u_tile1`` R0     30.815, 12.160          VSS     VDD    11.07      5.02        16.09        2.298%
+                                                   VSS    14.48      4.54        19.03        2.718%
+``u_tile2`` R0     44.303, 12.160          VDD     VDD    13.76      4.10        17.86        2.551%
+                                                   VSS    11.12      4.47        15.59        2.228%
+``u_tile3`` R0     7.791, 12.160           VDD     VDD    11.59      4.27        15.86        2.266%
+                                                   VSS    11.82      4.77        16.60        2.371%
+``u_tile4`` MX     17.327, 21.070          VSS     VDD    9.99       4.27        14.26        2.038%
+                                                   VSS    11.88      4.77        16.65        2.379%
+``u_tile5`` MX     30.815, 21.070          VDD     VDD    10.60      5.02        15.62        2.231%
+                                                   VSS    13.49      4.54        18.03        2.576%
+``u_tile6`` MX     44.303, 21.070          VSS     VDD    13.09      4.10        17.19        2.455%
+                                                   VSS    10.03      4.47        14.50        2.072%
+``u_tile7`` MX     7.791, 21.070           VSS     VDD    10.53      4.27        14.80        2.115%
+                                                   VSS    11.53      4.77        16.30        2.328%
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
 
-The worst instance is ``u_tile1`` on ``VSS`` at 2.708%, of which the top gives 2.058% and the tile
-0.649%. The top's own cells reach 3.028% on ``VDD`` at a clock buffer of the spine and 2.790% on ``VSS``,
-so the top's cells are over the limit on ``VDD`` in top-route-4. The sign-off analysis of the same
-database, fed at the bumps at 199 mW, gives 1.67% on ``VDD`` and 1.73% on ``VSS`` against the top's
-1.8%.
-
-The new layout moves the bump rows against the tiles, since the port row lifts the tiles by 8.91 um
-within a die 8.91 um taller. The bump script gives these offsets for it.
-
-=============================== ======================= ================================
-Instances                       Bump offset dx, dy (um) Net at the offset (south / north)
-=============================== ======================= ================================
-``u_tile0`` and ``u_tile4``     17.327, 12.160 / 21.070 VDD / VSS
-``u_tile1`` and ``u_tile5``     30.815, 12.160 / 21.070 VSS / VDD
-``u_tile2`` and ``u_tile6``     44.303, 12.160 / 21.070 VDD / VSS
-``u_tile3`` and ``u_tile7``     7.791, 12.160 / 21.070  VDD / VSS
-=============================== ======================= ================================
+The worst instance is ``u_tile1`` on ``VSS`` at 2.718%, of which the top gives 2.069% and the tile
+0.649%. The top's own cells reach 2.164% on ``VDD`` at a buffer of the spine's lowest rows and 2.161% on
+``VSS``. In top-route-4, before the port row, the worst instance was the same at 2.708% and the top's
+own cells reached 3.028% on ``VDD`` at a clock buffer of the spine.
 
 Routing layers
 --------------

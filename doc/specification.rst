@@ -381,7 +381,9 @@ delay line that brings their mean arrival to that of the tiles' registers. A tre
 tiles' insertion delay on one branch puts a delay chain into every gate's branch, and the router detours
 those chains through the spine. The domains of the spine and of the port row are then balanced against
 one another by delay buffers ahead of their gates, once on placement estimates and again on global-route
-wires.
+wires. Ungated registers that share a leaf net with clock gates get leaf buffers of their own, one for
+each 40 um square that they occupy, so that no leaf wire is long enough to break the 60 ps clock-pin
+slew limit at TT.
 
 The port budgets count from the mean arrival of the top's registers, with 5% derates on an insertion
 delay of about 420 ps at FF and no common path between the reference register and a port register, so

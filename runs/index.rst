@@ -110,6 +110,16 @@ top-eco-1 (stopped)              see record   ECO          -          -         
 top-route-10, final              see record   final        -85.8      -2,074.0     -72.2      -         14      10,191 (own)
 top-route-10, sign-off           ``992d69f``  sign-off     -85.8      -2,075       -72.2      -         14      10,191 (own)
 top-place-26 (two rows out)      see record   placement    -0.5       -0.5         +19.0      -         -       8,335 (own)
+top-eco-3 (trial, stopped)       see record   ECO          -          -            -          -         -       see record
+top-eco-4 (trial, stopped)       see record   ECO          -          -            -          -         -       see record
+top-eco-5 (trial, stopped)       see record   ECO          -          -            -          -         -       see record
+top-place-27                     ``e390871``  placement    -4.1       -64.8        +13.5      -         -       8,323 (own)
+top-cts-34                       ``e390871``  clock tree   -6.0       -22.8        +4.0       -         -       9,577 (own)
+top-grt-27                       ``e390871``  global route -28.2      -1,747.1     +3.8       7         -       9,864 (own)
+top-route-11                     ``e390871``  detail route -          -            -          -         340     9,864 (own)
+top-route-11, final              see record   final        -22.5      -95.0        -35.8      -         340     9,864 (own)
+top-route-11, sign-off           ``e390871``  sign-off     -22.5      -95.0        -33.3      -         340     9,864 (own)
+top-eco-6 (stopped)              ``3680330``  ECO          +5.0       0            -3.6       -         -       see record
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -134,6 +144,7 @@ top-grt-23          6,084        1,538            classes not read
 top-grt-25 (trial)  6,312        942              classes not read
 top-grt-26 (trial)  6,515        557              classes not read
 top-route-10        6,084        1,538            misses on extracted wires in record ``top-route-10.rst``
+top-grt-27          5,600        589              classes not read
 =================== ============ ================ ====================================================
 
 Records
@@ -158,6 +169,7 @@ Record                              What it decided
 ``top-global-route.rst``            the port row top's global route to no overflow; the heads' select; hold
 ``top-detailed-route.rst``          where the top's detailed route stalls; GRT-0229 in the repairs
 ``top-route-10.rst``                the first routed port row top, its final stage and sign-off
+``top-route-11.rst``                the port row's trunk, the row's crossings off M3, the ECO's route
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
@@ -166,11 +178,13 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
-top of top-route-10 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+top of top-route-11 after its final stage, without an ECO), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
 route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst``,
-``top-clock-branches.rst`` and ``top-route-10.rst``; the run of top-route-10 gives ``SIGNOFF FAIL
-agg_top``, its summary lines are in ``agg_top-route-10-signoff.txt`` and its figures, written with
-``--record``, in ``signoff.csv``. Hold figures of sign-off rows
+``top-clock-branches.rst``, ``top-route-10.rst`` and ``top-route-11.rst``; the runs of top-route-10
+and top-route-11 each give ``SIGNOFF FAIL agg_top``, their summary lines are in
+``agg_top-route-10-signoff.txt`` and ``agg_top-route-11-signoff.txt``, and the figures of the later,
+written with ``--record``, in ``signoff.csv``. ``agg_top-route-11-ir.txt`` holds the lines of
+``make ir-instances`` on top-route-11. Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.
