@@ -120,6 +120,42 @@ cells                       55,167            53,274
 top's own area              10,190.7 um2      9,864.2 um2
 =========================== ================= =================
 
+Sign-off
+--------
+
+``signoff run signoff/agg_top.toml -j 8 --record`` on the final database without an ECO (summary
+lines in ``agg_top-route-11-signoff.txt``):
+
+================================== ============================== ==============================
+Check                              top-route-10                   top-route-11
+================================== ============================== ==============================
+slack, setup at SS                 -85.8 ps, 119 endpoints        -22.5 ps, 10 endpoints
+slack, hold at FF                  -64.5 ps, 2,572 endpoints      -33.3 ps, 1,066 endpoints
+clocks, port-register skew (SS)    84.5 ps, 532 over              57.7 ps, 3 over
+clocks, clock-pin slew (TT)        97.5 ps, 8 pins over           within 60 ps
+electrical, slew over 320 ps (SS)  2,691 pins, worst 721 ps       1,817 pins, worst 523 ps
+grid                               1,002 pins a net cut off       each net in one piece
+crossings                          8 unlisted                     none unlisted
+ir                                 not computed                   VDD 1.76%, VSS 1.95%
+lvs                                2 shorts                       43 shorts
+drc                                nothing beyond stock markers   8 M5.W.3 at the trunk, 29 at
+                                                                  the router's violations
+================================== ============================== ==============================
+
+The port row's trunk rule of double width breaks M5.W.3 where the trunk jogs horizontally on M5
+(x = 43.8 and 228.7 um in the port row): the kit allows no horizontal M5 whose width is an even
+multiple of the minimum. The slew misses are now mostly at the ends of crossings driven by flops of
+the smallest size, for example an output buffer entry driving 109 um of M7 to the output register
+(523 ps). The global route had left 253 such pins over the limit (401 ps), which repair_design did
+not mend. The VSS drop is over 1.8% at 41 pins, all in the port row between x = 200 and 240 um.
+
+The project's checks on the same database: ``make layout-checks`` 13 of 13, ``make scan-paths``,
+``make four-state-top``, ``make scan-shift-top`` (40 chains, 72,555 flops), ``make ir-instances``
+(worst u_tile1 VSS 2.718%, the top's own cells 2.164%) and ``make handoff`` pass, and ``make
+top-check`` passes on top-place-27. ``make flat-timing`` fails: setup -22.46 ps, hold -33.25 ps at
+FF, top-to-tile hold -3.83 ps and tile-to-top hold -7.18 ps at FF; its only unconstrained endpoints
+are the 40 chains' first flops behind the false path from scan_in.
+
 Clock arrivals on the extracted wires
 -------------------------------------
 
