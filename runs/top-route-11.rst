@@ -123,8 +123,11 @@ top's own area              10,190.7 um2      9,864.2 um2
 Sign-off
 --------
 
-``signoff run signoff/agg_top.toml -j 8 --record`` on the final database without an ECO (summary
-lines in ``agg_top-route-11-signoff.txt``):
+``signoff run signoff/agg_top.toml -j 8 --record`` on the final database without an ECO gives
+``SIGNOFF FAIL agg_top``: 20 checks pass, grid and crossings fail only on their pending rows, under
+which nothing fails any more (the rows are removed), drc fails, and routing, ir, lvs, slack, clocks
+and electrical are open (summary lines in ``agg_top-route-11-signoff.txt``, figures in
+``signoff.csv``):
 
 ================================== ============================== ==============================
 Check                              top-route-10                   top-route-11

@@ -20,8 +20,9 @@ above is that database. That run gives `SIGNOFF FAIL agg_top`: setup -22.5 ps an
 (FF), 340 router violations with 43 shorts in LVS, slew over the limit at 1,817 pins, DRC
 markers at the trunk's double-width M5 and at the router's violations, the VSS drop at 1.95%
 against 1.8% in the port row, and a port-register skew of 57.7 ps at SS against 50 ps (summary lines in `runs/agg_top-route-11-signoff.txt`, figures in
-`runs/signoff.csv`). The grid, the crossings and the IR drop per instance, which failed on
-top-route-10, pass. The ECO stage now routes the whole design again from its guides and has
+`runs/signoff.csv`). The grid and the crossings, which failed on top-route-10, now fail only on
+their pending rows, under which nothing fails and which are removed; `make ir-instances`
+passes. The ECO stage now routes the whole design again from its guides and has
 not been run end to end. The open items, with their figures and causes, are in `signoff/pending`.
 
 ## Targets
