@@ -5,24 +5,56 @@ read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
+unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_L]
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# The ECO changes only threshold-voltage flavours. The kit's L, SL and R cells of one name share
-# their outline and pins, so every routed wire stays as it is and no net is routed again. Their
-# obstructions differ, though, and sign-off of top-route-12 found corner-spacing and via
-# enclosure markers beside the wires that are taken to come from the swaps. An ECO
-# that inserted buffers had to route the whole top again (about 1.5 h on 14 threads): the
-# detailed router, given the other nets' wires, counted 510,956 to 1,335,262 violations early in
-# its first round (trials top-eco-3 to top-eco-5), and that stage never completed a run.
-
-# timing of the routed top on extracted wires, each corner with its own parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(TOP_BUILD)/eco_extract.spef
+# The ECO works on the route stage's parasitics and extracts nothing itself. extract_parasitics
+# drops the router's patches from the database in memory, and an earlier ECO that wrote its
+# database after extracting lost them: sign-off of top-route-12 then found 34,444 V1.M2.EN.2
+# markers and corner spacings in the thousands.
 foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_BUILD)/eco_extract.spef
+  read_spef -corner $corner $::env(TOP_BUILD)/route.spef
 }
+
+# south ends of the M7 straps
+# The VSS straps begin at 0.513 um and the VDD straps at 0.783 um. Where a port pin lies on the
+# track beside a VSS strap, the pin's first via (to the lowest M6 track, at 0.464 um) runs 1 nm
+# alongside the strap, 32 nm from it where a shape that wide needs 72 nm. The route stage left 20
+# such pins on top-route-12. The VSS straps now begin where the VDD straps do, below their first
+# via to M8. They are changed first: changed after the incremental global route, 17 of the 20
+# markers stayed (top-eco-12).
+set m7 [[ord::get_db_tech] findLayer M7]
+set south_ends {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} {
+        dict lappend south_ends $net_name [$box yMin]
+      }
+    }
+  }
+}
+set strap_start [expr {max([tcl::mathfunc::min {*}[dict get $south_ends VDD]], \
+  [tcl::mathfunc::min {*}[dict get $south_ends VSS]])}]
+set shortened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box yMin] >= $strap_start} {
+        continue
+      }
+      odb::dbSBox_create $swire $m7 [$box xMin] $strap_start [$box xMax] [$box yMax] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr shortened
+    }
+  }
+}
+puts "M7 straps that now begin at [ord::dbu_to_microns $strap_start] um: $shortened"
+
 proc eco_report {when} {
   global reports
   puts "$when the ECO:"
@@ -151,8 +183,93 @@ proc hold_swaps {setup_floor rounds} {
 set hold_swapped [hold_swaps 40 6]
 puts "hold swaps: $hold_swapped cells"
 
-# After the swaps this session's timing reads far too low: -930.9 ps of setup on top-route-12,
-# where a fresh session on the same database and parasitics reads -6.0 ps. The final stage's own
-# extraction gives the figures of the database.
-eco_report after
+# repairs with new cells
+# Slew and capacitance misses on the extracted wires, the setup paths that the swaps could not
+# close, and what the swaps leave short of hold (chiefly the tiles' egress into their skids, with
+# buffers at the data pins as in the global route stage's bulk repair). Nets changed here get the
+# global router's estimate, and the rest keep the route stage's parasitics.
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts $inst [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+
+# The output registers that egr_ready still cannot reach are clocked about 100 ps ahead of the
+# register at the mean arrival that the port budgets count from (top-route-12, SS). Each group of
+# them on one clock net gets a buffer of its own, about 18 ps at SS and 9 ps at FF.
+set late_clock_pins [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+  if {![string match egr_ready* [get_full_name [get_property $path_end startpoint]]]} {
+    continue
+  }
+  set register [get_cells -of_objects [get_property $path_end endpoint]]
+  set clock_pin [get_pins -of_objects $register -filter "direction == input && is_register_clock"]
+  set clock_net [get_nets -of_objects $clock_pin]
+  dict lappend late_clock_pins [get_full_name $clock_net] $clock_pin
+}
+dict for {clock_net pins} $late_clock_pins {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -buffer_name egress_skew_buffer \
+    -net_name egress_skew_net
+}
+puts "egress registers clocked later: [dict size $late_clock_pins] clock nets"
+
+# hold buffers
+source [file dirname [info script]]/top_hold.tcl
+# Flat timing reads the tiles' egress into the skids 8 to 13 ps shorter than the tile's views do
+# (top-route-12: -36.7 ps flat against -23.8 ps at SS), so those ends are repaired to 15 ps.
+bulk_hold 1 20 {*u_tile_skid.tail_data* 15}
+
+# only new and resized cells move in legalisation
+set changed_insts {}
+set locked_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts $inst]} {
+    lappend changed_insts $inst
+    continue
+  }
+  lassign [dict get $old_insts $inst] status master
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked_insts {
+  $inst setPlacementStatus PLACED
+}
+
+puts "repairs: [llength $changed_insts] cells new or resized"
+global_route -end_incremental -allow_congestion -verbose
+
+# route
+# The detailed router, run over the wires that the route stage had left, stopped three times with
+# DRT-1231 (a pin without access point) when it took up nets of that stage near its own
+# violations (top-eco-11, 1 h 40 min in all). Every net's wires are therefore taken off, and the
+# whole top is routed again within its guides, as in the route stage.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+source [file dirname [info script]]/top_guides.tcl
+drop_m8_pin_guides
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+
+# the database goes out before the extraction, which would drop the router's patches
 write_db $::env(TOP_BUILD)/eco.odb
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(TOP_BUILD)/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(TOP_BUILD)/eco.spef
+}
+eco_report after

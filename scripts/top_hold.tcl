@@ -12,21 +12,35 @@ set hold_buffer HB4xp67_ASAP7_75t_L
 set hold_buffer_fast 30.0
 set hold_buffer_slow 55.0
 
-proc bulk_hold {margin setup_floor} {
+# wider: pairs of an endpoint pattern and the margin that those endpoints are repaired to instead
+proc bulk_hold {margin setup_floor {wider {}}} {
   global hold_buffer hold_buffer_fast hold_buffer_slow
+  set widest $margin
+  foreach {pattern pattern_margin} $wider {
+    set widest [expr {max($widest, $pattern_margin)}]
+  }
   # the path ends are read out before any other timing query, which would free them
   set holds {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $widest -group_path_count 100000 \
                       -endpoint_path_count 1] {
     lappend holds [get_property $path_end endpoint] [get_property $path_end slack]
   }
   set ends {}
   foreach {pin hold_slack} $holds {
+    set end_margin $margin
+    foreach {pattern pattern_margin} $wider {
+      if {[string match $pattern [get_full_name $pin]]} {
+        set end_margin $pattern_margin
+      }
+    }
+    if {$hold_slack > $end_margin} {
+      continue
+    }
     set setup_slack [get_property $pin slack_max]
     if {![string is double -strict $setup_slack]} {
       set setup_slack 1e6
     }
-    lappend ends [list $pin $hold_slack $setup_slack]
+    lappend ends [list $pin $hold_slack $setup_slack $end_margin]
   }
 
   # each insert_buffer routes the changed nets again while the parasitics come from the global
@@ -35,8 +49,8 @@ proc bulk_hold {margin setup_floor} {
   set buffers 0
   set short 0
   foreach end $ends {
-    lassign $end pin hold_slack setup_slack
-    set count [expr {int(ceil(($margin - $hold_slack) / $hold_buffer_fast))}]
+    lassign $end pin hold_slack setup_slack end_margin
+    set count [expr {int(ceil(($end_margin - $hold_slack) / $hold_buffer_fast))}]
     set room [expr {int(floor(($setup_slack - $setup_floor) / $hold_buffer_slow))}]
     if {$count > $room} {
       set count [expr {max($room, 0)}]
@@ -53,5 +67,5 @@ proc bulk_hold {margin setup_floor} {
       incr buffers
     }
   }
-  puts "bulk hold: [llength $ends] endpoints within $margin ps, $buffers buffers, $short cut short by setup"
+  puts "bulk hold: [llength $ends] endpoints within their margins ($margin ps, $wider), $buffers buffers, $short cut short by setup"
 }

@@ -17,3 +17,11 @@ drop_m8_pin_guides
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 write_db $::env(TOP_BUILD)/route.odb
+
+# parasitics for the ECO, extracted after the database is written because extraction drops the
+# router's patches
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(TOP_BUILD)/route.spef

@@ -58,7 +58,8 @@ TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl scripts/top_guide
 # in the stubborn round that came as the ninth, so the route ends after eight.
 TOP_ROUTE_ITERATIONS ?= 7
 TOP_SETTINGS_route = TOP_ROUTE_ITERATIONS
-TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl constraints/agg_top.sdc \
+TOP_SETTINGS_eco = TOP_ROUTE_ITERATIONS
+TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl scripts/top_hold.tcl scripts/top_guides.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
@@ -108,7 +109,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(call top_stamp,route)
 
 # the last setup, hold and electrical misses, repaired on the routed layout
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call top_stamp,eco)
-	$(call top_stage,top_eco,TOP_CORNERS="SS FF")
+	$(call top_stage,top_eco,TOP_CORNERS="SS FF" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # the layout is written ahead of extraction, which drops the router's patches
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call top_stamp,final)
