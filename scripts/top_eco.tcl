@@ -20,41 +20,6 @@ foreach corner $corners {
   read_spef -corner $corner $::env(TOP_BUILD)/route.spef
 }
 
-# south ends of the M7 straps
-# The VSS straps begin at 0.513 um and the VDD straps at 0.783 um. Where a port pin lies on the
-# track beside a VSS strap, the pin's first via (to the lowest M6 track, at 0.464 um) runs 1 nm
-# alongside the strap, 32 nm from it where a shape that wide needs 72 nm. The route stage left 20
-# such pins on top-route-12. The VSS straps now begin where the VDD straps do, below their first
-# via to M8. They are changed first: changed after the incremental global route, 17 of the 20
-# markers stayed (top-eco-12).
-set m7 [[ord::get_db_tech] findLayer M7]
-set south_ends {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m7} {
-        dict lappend south_ends $net_name [$box yMin]
-      }
-    }
-  }
-}
-set strap_start [expr {max([tcl::mathfunc::min {*}[dict get $south_ends VDD]], \
-  [tcl::mathfunc::min {*}[dict get $south_ends VSS]])}]
-set shortened 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box yMin] >= $strap_start} {
-        continue
-      }
-      odb::dbSBox_create $swire $m7 [$box xMin] $strap_start [$box xMax] [$box yMax] [$box getWireShapeType]
-      odb::dbSBox_destroy $box
-      incr shortened
-    }
-  }
-}
-puts "M7 straps that now begin at [ord::dbu_to_microns $strap_start] um: $shortened"
-
 proc eco_report {when} {
   global reports
   puts "$when the ECO:"
