@@ -477,6 +477,8 @@ top-route-11        top sign-off with the port row, no ECO    -22.5        -95.0
 top-grt-28          top after global-route repair, crossing   -12.1        -107.0    -21.6
                     drivers
 top-route-12        top final stage after the ECO             -6.0         -6.0      -23.8
+top-eco-13          top final stage after the ECO's repairs   -0.9         -1.2      -2.6
+                    and full route
 =================== ========================================= ============ ========= ===========
 
 In the first pass the top's clock tree was balanced on one tree against the tiles' insertion delay,
@@ -485,14 +487,16 @@ the chains of delay buffers through the crowded spine (record top-first-pass). W
 and the common delay line above, the spread on global-route wires is 89 ps at SS and 65 ps at FF, and
 41 port registers lie more than 30 ps from the mean at SS (record top-clock-branches).
 
-The last misses on the routed top are mended by an ECO that changes threshold-voltage flavours
-only. The kit's L, SL and R cells of one name share their outline and pins, so the routed wires stay
-as they are. Every cell of a path short of setup goes one flavour faster, and then every cell of a
-path short of hold one flavour slower where its own setup slack is above 40 ps. An ECO that inserted
-buffers had to route the whole top again, about as long as the detailed route itself (record
-top-route-12). The flavours of a cell differ in their obstructions, however, and the sign-off of
-top-route-12 found thousands of corner-spacing and via enclosure markers next to the routed wires,
-which are taken to come from the swaps, so this ECO is not yet clean.
+The last misses on the routed top are mended by an ECO on the routed database. It times the top on
+the parasitics that the route stage extracted after writing its database, because extraction drops
+the router's patches from the database in memory (record top-eco-12). Every cell of a path short of
+setup first goes one threshold-voltage flavour faster, and every cell of a path short of hold one
+flavour slower where its own setup slack is above 40 ps. Within an incremental global route the ECO
+then repairs slew and capacitance, repairs setup with a margin of 10 ps, clocks the output registers
+that ``egr_ready`` cannot reach in time one buffer later, and puts hold buffers at the data pins to a
+margin of 1 ps, or 15 ps for the tiles' egress into the skids, which flat timing reads up to 13 ps
+shorter than the tile's views do. Every net is then routed again within its guides, since the detailed router,
+run over the route stage's wires, stopped with pins that had no access point.
 
 Floorplan
 ---------

@@ -132,6 +132,11 @@ top-route-12 (9 rounds, killed)  ``efedede``  detail route -          -         
 top-route-12                     ``3263780``  detail route -          -            -          -         56      10,128 (own)
 top-route-12, ECO and final      ``4c0955c``  final        -6.0       -6.0         -23.8      -         56      10,128 (own)
 top-route-12, sign-off           ``4c0955c``  sign-off     -10.6      -107.5       -20.0      -         56      10,128 (own)
+top-eco-10 (stopped)             see record   ECO          -          -            -          -         -       see record
+top-eco-11 (stopped)             see record   ECO          -          -            -          -         -       see record
+top-eco-12 (trial)               see record   ECO          -68.6      -217.0       -0.8       -         52      see record
+top-eco-13, final                ``d9e1ac3``  final        -0.9       -1.2         -2.6       -         27      10,466 (own)
+top-eco-13, sign-off             ``d9e1ac3``  sign-off     -1.0       -1.3         -2.6       -         27      10,466 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -159,6 +164,8 @@ top-route-10        6,084        1,538            misses on extracted wires in r
 top-grt-27          5,600        589              classes not read
 top-grt-28          5,647        732              ingress into retime A and tile egress at the tree stage (not counted by
                                                   class); 26 endpoints of retime A into retime B cut short by setup
+top-eco-13          5,647        732              as top-grt-28, and 3,121 more in the ECO at 3,081 endpoints, most of them
+                                                  the tile egress into the skids, repaired to 15 ps for flat timing
 =================== ============ ================ ====================================================
 
 Records
@@ -185,6 +192,7 @@ Record                              What it decided
 ``top-route-10.rst``                the first routed port row top, its final stage and sign-off
 ``top-route-11.rst``                the port row's trunk, the row's crossings off M3, the ECO's route
 ``top-route-12.rst``                drivers of the row's crossings, plain clock nets, the ECO's swaps
+``top-eco-13.rst``                  the ECO's lost patches; repairs with new cells and a full route
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
@@ -193,13 +201,15 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
-top of top-route-12 after its ECO and final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+top of top-eco-13 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
 route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst``,
-``top-clock-branches.rst``, ``top-route-10.rst``, ``top-route-11.rst`` and ``top-route-12.rst``;
-the runs of top-route-10 to top-route-12 each give ``SIGNOFF FAIL agg_top``, their summary lines
-are in ``agg_top-route-10-signoff.txt`` to ``agg_top-route-12-signoff.txt``, and the figures of the
-latest, written with ``--record``, in ``signoff.csv``. ``agg_top-route-11-ir.txt`` holds the lines of
+``top-clock-branches.rst``, ``top-route-10.rst``, ``top-route-11.rst``, ``top-route-12.rst`` and
+``top-eco-13.rst``;
+the runs of top-route-10 to top-route-12 and top-eco-13 each give ``SIGNOFF FAIL agg_top``, their
+summary lines are in ``agg_top-route-10-signoff.txt`` to ``agg_top-route-12-signoff.txt`` and
+``agg_top-eco-13-signoff.txt``, and the figures of the latest, written with ``--record``, in
+``signoff.csv``. ``agg_top-route-11-ir.txt`` holds the lines of
 ``make ir-instances`` on top-route-11. Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.
