@@ -148,24 +148,62 @@ proc hold_swaps {setup_floor rounds} {
 set hold_swapped [hold_swaps 40 6]
 puts "hold swaps: $hold_swapped cells"
 
+# the cells as routed, so that legalisation moves only new, resized and moved ones
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts $inst [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# crossing drivers that miss slew on the extracted wires
+# Across the south row no row holds a buffer, so repair cannot split these wires. A crossing
+# buffer whose far loads see more than 300 ps at SS goes up to BUFx12f (top-eco-13: 16 such nets
+# up to 428 ps behind BUFx6f).
+set crossing_strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set crossing_resized 0
+foreach inst [$block getInsts] {
+  if {![string match crossing_driver* [$inst getName]] || [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+    continue
+  }
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst > 300} {
+    $inst swapMaster $crossing_strong
+    incr crossing_resized
+  }
+}
+puts "crossing drivers taken up to BUFx12f: $crossing_resized"
+
 # repairs with new cells
 # Slew and capacitance misses on the extracted wires, the setup paths that the swaps could not
 # close, and what the swaps leave short of hold (chiefly the tiles' egress into their skids, with
 # buffers at the data pins as in the global route stage's bulk repair). Nets changed here get the
 # global router's estimate, and the rest keep the route stage's parasitics.
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts $inst [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
 global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+
+# repair_design buffers a long wire where the rows allow, so a wire across the south row got a
+# BUFx2 in the port row that drove all of it (top-eco-13: 27 of the 48 nets over the slew limit,
+# up to 609.5 ps). As at global route, such buffers go up into the spine, and the cell at the
+# near end of the wire gets a crossing buffer unless it is one.
+source [file dirname [info script]]/top_lift.tcl
+source [file dirname [info script]]/top_crossings.tcl
+lift_port_row_buffers
+crossing_drivers
+repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal
+lift_port_row_buffers
 
 # The output registers that egr_ready still cannot reach are clocked about 100 ps ahead of the
 # register at the mean arrival that the port budgets count from (top-route-12, SS). Each group of
 # them on one clock net gets a buffer of its own, about 18 ps at SS and 9 ps at FF.
 set late_clock_pins [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+# The slack bound allows for the full route: heads at up to 5 ps missed by 1.0 ps after it
+# (top-eco-13).
+foreach path_end [find_timing_paths -path_delay max -slack_max 8 -group_path_count 1000 -endpoint_path_count 1] {
   if {![string match egr_ready* [get_full_name [get_property $path_end startpoint]]]} {
     continue
   }
@@ -183,10 +221,12 @@ puts "egress registers clocked later: [dict size $late_clock_pins] clock nets"
 # hold buffers
 source [file dirname [info script]]/top_hold.tcl
 # Flat timing reads the tiles' egress into the skids 8 to 13 ps shorter than the tile's views do
-# (top-route-12: -36.7 ps flat against -23.8 ps at SS), so those ends are repaired to 15 ps.
-bulk_hold 1 20 {*u_tile_skid.tail_data* 15}
+# (top-route-12: -36.7 ps flat against -23.8 ps at SS), so those ends, heads and tails, are
+# repaired to 15 ps. The output register's spare entry lost up to 3.6 ps in the full route
+# (top-eco-13), so it gets 6 ps.
+bulk_hold 1 20 {*u_tile_skid.tail_data* 15 *u_tile_skid.head_stored* 15 *u_output_register.spare_stored* 6}
 
-# only new and resized cells move in legalisation
+# only new, resized and moved cells move in legalisation
 set changed_insts {}
 set locked_insts {}
 foreach inst [$block getInsts] {
@@ -194,8 +234,8 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
     continue
   }
-  lassign [dict get $old_insts $inst] status master
-  if {$master ne [[$inst getMaster] getName]} {
+  lassign [dict get $old_insts $inst] status master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
     lappend changed_insts $inst
   } elseif {$status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -226,8 +266,28 @@ foreach net [$block getNets] {
 }
 source [file dirname [info script]]/top_guides.tcl
 drop_m8_pin_guides
+
+# M6 inside the tiles' outlines
+# The tile's M6 obstruction ends 1.08 um inside its outline, where its straps end, and the router
+# left shorts there between crossing wires and the topmost straps of the south row (top-eco-13:
+# 5 of them, 2 in LVS). The top gets an M6 blockage over those margins while it routes.
+set tile_margins {}
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "agg_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 1.08]
+  foreach {x1 x2} [list [$box xMin] [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}] [$box xMax]] {
+    lappend tile_margins [odb::dbObstruction_create $block $m6 $x1 [$box yMin] $x2 [$box yMax]]
+  }
+}
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
+foreach obstruction $tile_margins {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # the database goes out before the extraction, which would drop the router's patches
 write_db $::env(TOP_BUILD)/eco.odb

@@ -27,16 +27,6 @@ proc lift_spine_bottom {} {
   return $bottom
 }
 
-proc lift_port_top {} {
-  set top 1e12
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "agg_tile" && [$inst getOrient] eq "R0"} {
-      set top [expr {min($top, [[$inst getBBox] yMin])}]
-    }
-  }
-  return $top
-}
-
 # a buffer that repair may move: not a port, hold, clock or scan enable buffer
 proc lift_movable {inst} {
   set master [[$inst getMaster] getName]
@@ -89,13 +79,15 @@ proc lift_chain_ends {inst} {
   return $ends
 }
 
+# A buffer that repair left over the south row counts as in the port row, since no row there holds
+# it: the ECO's repair_design put 27 such buffers on wires across the row, which the legaliser
+# then took down into the port row (top-eco-13).
 proc lift_port_row_buffers {} {
   set block [ord::get_db_block]
-  set port_top [lift_port_top]
   set spine_bottom [lift_spine_bottom]
   set lifted 0
   foreach inst [$block getInsts] {
-    if {[lindex [$inst getLocation] 1] >= $port_top || ![lift_movable $inst]} {
+    if {[lindex [$inst getLocation] 1] >= $spine_bottom || ![lift_movable $inst]} {
       continue
     }
     foreach end [lift_chain_ends $inst] {
