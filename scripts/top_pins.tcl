@@ -45,9 +45,13 @@ for {set lane 16} {$lane < 32} {incr lane} {
 }
 
 # free M7 tracks, keeping clear of the M7 supply straps
+# A strap is wide metal, and the deck wants 72 nm beside it. A pin on the next track, 32 nm from
+# the strap, broke that rule with its first via where the VSS straps begin at the lowest rail
+# (16 markers in top-eco-13), so a pin keeps one more track away.
 set track_pitch 0.064
 set track_offset 0.016
-set strap_clearance [expr {$m7_strap_width / 2 + 0.032 + 0.016}]
+set pin_width 0.032
+set strap_clearance [expr {$m7_strap_width / 2 + 0.072 + $pin_width / 2}]
 set tracks {}
 for {set x [expr {$track_offset + 2 * $track_pitch}]} {$x < $die_width - 2 * $track_pitch} {set x [expr {$x + $track_pitch}]} {
   set phase [expr {fmod($x - $m7_strap_offset, $m7_strap_pitch / 2)}]
@@ -72,7 +76,7 @@ foreach name $south {
     error "south edge: no port $name"
   }
   set x [lindex $tracks [expr {int(($index + 0.5) * $track_count / $pin_count)}]]
-  place_pin -pin_name $name -layer M7 -location "$x 0" -pin_size {0.032 0.4} -force_to_die_boundary
+  place_pin -pin_name $name -layer M7 -location "$x 0" -pin_size [list $pin_width 0.4] -force_to_die_boundary
   incr index
 }
 
