@@ -183,6 +183,11 @@ puts "crossing drivers taken up to BUFx12f: $crossing_resized"
 # close, and what the swaps leave short of hold (chiefly the tiles' egress into their skids, with
 # buffers at the data pins as in the global route stage's bulk repair). Nets changed here get the
 # global router's estimate, and the rest keep the route stage's parasitics.
+
+# The global route of the nets that the repairs change needs the global route stage's layers and
+# capacity: without them the ECO's new crossing nets went down the channels on M2 and M3 (top-eco-14:
+# 120 um of M3 and 90 um of M2 behind a BUFx12f, 596 ps at SS).
+source [file dirname [info script]]/top_grt_layers.tcl
 global_route -start_incremental -allow_congestion
 repair_design
 
@@ -201,9 +206,7 @@ lift_port_row_buffers
 # register at the mean arrival that the port budgets count from (top-route-12, SS). Each group of
 # them on one clock net gets a buffer of its own, about 18 ps at SS and 9 ps at FF.
 set late_clock_pins [dict create]
-# The slack bound allows for the full route: heads at up to 5 ps missed by 1.0 ps after it
-# (top-eco-13).
-foreach path_end [find_timing_paths -path_delay max -slack_max 8 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
   if {![string match egr_ready* [get_full_name [get_property $path_end startpoint]]]} {
     continue
   }
@@ -223,8 +226,11 @@ source [file dirname [info script]]/top_hold.tcl
 # Flat timing reads the tiles' egress into the skids 8 to 13 ps shorter than the tile's views do
 # (top-route-12: -36.7 ps flat against -23.8 ps at SS), so those ends, heads and tails, are
 # repaired to 15 ps. The output register's spare entry lost up to 3.6 ps in the full route
-# (top-eco-13), so it gets 6 ps.
-bulk_hold 1 20 {*u_tile_skid.tail_data* 15 *u_tile_skid.head_stored* 15 *u_output_register.spare_stored* 6}
+# (top-eco-13), so it gets 6 ps. The heads get 12 ps: the clock nets of the later heads have no
+# parasitics here, and a scan link from an earlier head into a later one missed by 14.4 ps after
+# the route (top-eco-14).
+bulk_hold 1 20 {*u_tile_skid.tail_data* 15 *u_tile_skid.head_stored* 15 *u_output_register.spare_stored* 6 \
+  *u_output_register.head_data* 12}
 
 # only new, resized and moved cells move in legalisation
 set changed_insts {}
@@ -264,30 +270,12 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+set_routing_layers -signal M2-M7 -clock M4-M7
 source [file dirname [info script]]/top_guides.tcl
 drop_m8_pin_guides
 
-# M6 inside the tiles' outlines
-# The tile's M6 obstruction ends 1.08 um inside its outline, where its straps end, and the router
-# left shorts there between crossing wires and the topmost straps of the south row (top-eco-13:
-# 5 of them, 2 in LVS). The top gets an M6 blockage over those margins while it routes.
-set tile_margins {}
-set m6 [[ord::get_db_tech] findLayer M6]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "agg_tile"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set margin [ord::microns_to_dbu 1.08]
-  foreach {x1 x2} [list [$box xMin] [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}] [$box xMax]] {
-    lappend tile_margins [odb::dbObstruction_create $block $m6 $x1 [$box yMin] $x2 [$box yMax]]
-  }
-}
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
-foreach obstruction $tile_margins {
-  odb::dbObstruction_destroy $obstruction
-}
 
 # the database goes out before the extraction, which would drop the router's patches
 write_db $::env(TOP_BUILD)/eco.odb

@@ -59,7 +59,7 @@ TOP_INPUTS_route = scripts/top_setup.tcl scripts/top_route.tcl scripts/top_guide
 TOP_ROUTE_ITERATIONS ?= 7
 TOP_SETTINGS_route = TOP_ROUTE_ITERATIONS
 TOP_SETTINGS_eco = TOP_ROUTE_ITERATIONS
-TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl scripts/top_hold.tcl scripts/top_guides.tcl scripts/top_lift.tcl \
+TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl scripts/top_hold.tcl scripts/top_guides.tcl scripts/top_lift.tcl scripts/top_grt_layers.tcl \
   scripts/top_crossings.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
