@@ -144,9 +144,9 @@ sign-off bench at commit 3167014. Flow runs are named as in the runs table.
        chip's tree matches the block's published insertion delay, and the port registers are held within
        30 ps of their mean arrival.
      - sign-off clocks and slack checks on the routed top: port-register skew 84.5 ps at SS in
-       top-route-10; sign-off's port-register skew passes in top-route-12 and top-eco-13, but on the
-       extracted wires of top-eco-13 (``make top-clocks``) the port registers lie from -49.2 to +33.3 ps
-       of the mean at SS, 958 of 2,733 beyond the plan's 30 ps (open)
+       top-route-10; sign-off's port-register skew passes in top-route-12, top-eco-13 and top-eco-15, but
+       on the extracted wires of top-eco-15 (``make top-clocks``) the port registers lie from -50.0 to
+       +33.2 ps of the mean at SS, 856 of 2,733 beyond the plan's 30 ps (open)
    * - S3
      - E1 held only 12 entries and its stall assumed the worst case, so every block that left more than 4
        groups cost a cycle, even in a stream averaging far below one group a block (16 blocks in 17
@@ -164,8 +164,7 @@ sign-off bench at commit 3167014. Flow runs are named as in the runs table.
      - The tile's analysis for each instance is fed at that instance's actual M7-to-M6 via positions and
        added to the top's drop, and the sum is held to 3% at 1.25 times the power.
      - per-instance IR report (``make ir-instances``): worst instance ``u_tile1`` on ``VSS`` at 2.541%
-       (top 1.891%, tile 0.649%) and the top's own cells at 2.098% in top-route-12 (closed there;
-       not measured on top-eco-13, whose ``VSS`` was cut at the lowest rail)
+       (top 1.892%, tile 0.649%) and the top's own cells at 2.083% in top-eco-15 (closed)
    * - S5
      - ``egr_ready`` arrives 500 ps into the cycle, and the top's output buffer used it in the clock-gate
        enable and then in the hold mux of each of its stream's 300 output flops, which lie along the whole

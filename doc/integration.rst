@@ -8,10 +8,9 @@ defined in the Interface document and the structure of the block in the Specific
 
 The layout described here is that of the Specification (Floorplan), with the port row under the south
 row, output registers at the egress pins and every scan chain ending beside the west pins. That layout
-has been routed (runs top-route-12 and top-eco-13, not signed off), and its outline, pin positions, bump
-map and scan chains are given from it. The clock and the port timing are those of top-eco-13, and the
-IR drop per instance that of top-route-12. Each table names its run, and the release run replaces these
-figures.
+has been routed (runs top-route-12 and top-eco-15, not signed off), and its outline, pin positions, bump
+map and scan chains are given from it. The clock, the port timing and the IR drop per instance are
+those of top-eco-15, the routed database of release 1.0. Each table names its run.
 
 Outline
 -------
@@ -130,25 +129,25 @@ gives the mean and the clock tree paths that the Liberty of each corner states a
 figures are the earliest and latest arrival at the top's registers, without on-chip variation. Each
 timing model was written in an OpenROAD session of its own from the routed database, its extracted SPEF
 and the flow mode's constraints, with the clock propagated and ``clk`` left undriven, so that the chip's
-own driver is not counted twice (run top-eco-13 with the views of tile-final-5, ``make handoff``).
+own driver is not counted twice (run top-eco-15 with the views of tile-final-5, ``make handoff``).
 
 =========== ======================= ======================= ================================ =================
 Corner      Liberty minimum clock   Liberty maximum clock   Mean arrival at the top's        Tile clock pins,
             tree path, rise (ps)    tree path, rise (ps)    registers, to be matched (ps)    arrival (ps)
 =========== ======================= ======================= ================================ =================
-SS          414.7                   742.2                   674.5                            431.5 to 459.1
-TT          326.3                   572.7                   522.1                            337.8 to 356.9
-FF          272.0                   473.3                   435.1                            280.7 to 302.7
+SS          417.2                   742.4                   673.8                            434.0 to 460.3
+TT          327.8                   572.9                   521.4                            339.3 to 357.2
+FF          273.3                   473.4                   434.5                            282.0 to 303.0
 =========== ======================= ======================= ================================ =================
 
 The mean arrival is the midpoint of the early and late rising edge, averaged over the 13,035 registers
-of the top in top-eco-13 on its extracted wires (``make top-clocks``), as the port budgets take it.
-Those registers receive the edge from 625.3 ps to 744.8 ps at SS. The tiles' registers lie their own
+of the top in top-eco-15 on its extracted wires (``make top-clocks``), as the port budgets take it.
+Those registers receive the edge from 623.8 ps to 745.1 ps at SS. The tiles' registers lie their own
 insertion delay behind the tile clock pins, 179.9 ps to 245.3 ps at SS by the tile's Liberty, and come
-20.4 ps to 48.0 ps after the top's mean at SS. The registers on port paths are to lie within 30 ps of
+23.6 ps to 49.9 ps after the top's mean at SS. The registers on port paths are to lie within 30 ps of
 the mean at every corner (Specification, Timing budgets), and sign-off holds them within 50 ps. In
-top-eco-13 they lie from -49.2 ps to +33.3 ps of the mean at SS, 958 of the 2,733 beyond 30 ps, and
-from -25.5 ps to +24.1 ps at FF, so this is open.
+top-eco-15 they lie from -50.0 ps to +33.2 ps of the mean at SS, 856 of the 2,733 beyond 30 ps, from
+-34.8 ps to +27.3 ps at TT (66 beyond) and from -25.7 ps to +23.6 ps at FF, so this is open.
 
 Port timing
 -----------
@@ -182,28 +181,28 @@ In ``func`` and ``capture`` every load of ``scan_in`` is the scan input of a cha
 which takes its functional input while ``scan_en`` is low, so no path from ``scan_in`` is live there.
 
 The Liberty views state the timing at the pins against the clock pin's edge. The figures below are the
-ranges over each group of pins in the views of top-eco-13, outputs at the loads of the budget table.
+ranges over each group of pins in the views of top-eco-15, outputs at the loads of the budget table.
 A negative setup value is the time by which data may arrive after the clock pin's edge.
 
 =============================== ======================= ======================= =========================
 Ports                           Setup at SS (ps)        Hold at FF (ps)         Clock to output (ps)
 =============================== ======================= ======================= =========================
-ingress inputs                  -478.9 to -209.3        298.0 to 361.9
-``egr_ready``                   -303.6 to -289.2        347.1 to 350.3
-``rst_n``                       -420.7 to -375.8        311.1 to 321.5
-``scan_en``                     946.0 to 950.1          307.0 to 307.5
-``scan_in``                     -498.4 to 150.7         -204.4 to 347.2
-``ing_credit``                                                                  791.5 to 839.0 at SS,
-                                                                                499.7 to 526.1 at FF
-egress outputs                                                                  789.7 to 854.5 at SS,
-                                                                                489.4 to 533.1 at FF
-``scan_out``                                                                    772.1 to 807.9 at SS,
-                                                                                478.1 to 498.4 at FF
+ingress inputs                  -476.9 to -206.9        297.6 to 362.4
+``egr_ready``                   -306.5 to -285.2        345.7 to 349.1
+``rst_n``                       -419.2 to -374.4        309.8 to 320.2
+``scan_en``                     945.9 to 950.0          306.6 to 307.0
+``scan_in``                     -496.6 to 151.7         -205.5 to 346.4
+``ing_credit``                                                                  792.9 to 836.7 at SS,
+                                                                                500.5 to 525.7 at FF
+egress outputs                                                                  789.2 to 858.0 at SS,
+                                                                                489.9 to 535.6 at FF
+``scan_out``                                                                    770.2 to 806.8 at SS,
+                                                                                476.6 to 497.6 at FF
 =============================== ======================= ======================= =========================
 
-With the mean arrival of 674.5 ps at SS, the 500 ps egress budget needs every egress output at the pin
-within 1,174.5 ps of the clock pin's edge. In top-eco-13 every egress pin is driven by an output
-register in the port row directly above it, and the slowest takes 854.5 ps. In top-route-4, whose
+With the mean arrival of 673.8 ps at SS, the 500 ps egress budget needs every egress output at the pin
+within 1,173.8 ps of the clock pin's edge. In top-eco-15 every egress pin is driven by an output
+register in the port row directly above it, and the slowest takes 858.0 ps. In top-route-4, whose
 egress outputs still came from the output buffer in the spine, the slowest took 1,191 ps.
 
 Ingress partner
@@ -282,7 +281,7 @@ Chains              Contents                                            Length i
                     the chain-end register                              and 38, 1,626 for 34, 37 and 39
 =================== =================================================== ================================
 
-The lengths of the top's own chains are those of top-eco-13, whose scan stitch is made at placement
+The lengths of the top's own chains are those of top-eco-15, whose scan stitch is made at placement
 and kept by the later stages. A chain-end register takes the chain's last flop on both its functional
 and its scan input, so ``scan_in`` reaches only the first flop of its chain. In top-route-4, before the output registers and the chain-end registers, they were 1,487
 and 1,488 flops. The new layout has 72,555 flops in its chains in all.
@@ -347,37 +346,36 @@ The tile pitch is not a multiple of the bump pitch, so the four tiles of a row m
 four offsets, and each instance is analysed alone (``make ir-instances``). The tile's drop is computed
 with the tile fed at that instance's own M7-to-M6 vias, and added to the top's drop at the same tile.
 
-The figures below are those of run top-route-12 with tile-final-5 (``make ir-instances``, excerpt in
-``runs/agg_top-route-12-ir.txt``). On top-eco-13 the analysis stopped, because that ECO had cut the
-lowest ``VSS`` rail off the grid (record top-eco-13). The activity is that of the tile bench's workload run (seed 1,
+The figures below are those of run top-eco-15 with tile-final-5 (``make ir-instances``, excerpt in
+``runs/agg_top-eco-15-ir.txt``). The activity is that of the tile bench's workload run (seed 1,
 3,147 cycles on the tile's final netlist, at TT), which gives 17.99 mW a tile. The top's cells draw
-101.82 mW, with their ingress ports and the tiles' egress data toggling at the rates of that run. The
+102.46 mW, with their ingress ports and the tiles' egress data toggling at the rates of that run. The
 offset is that of the bump array from the tile's origin in the tile's own frame, and the net is that of
 the bump at the offset.
 
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
 Instance    Orient Bump offset dx, dy (um) Net     Rail   Top (mV)   Tile (mV)   Total (mV)   Total
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
-``u_tile0`` R0     17.327, 12.160          VDD     VDD    10.13      4.27        14.41        2.058%
-                                                   VSS    11.28      4.77        16.05        2.293%
-``u_tile1`` R0     30.815, 12.160          VSS     VDD    10.02      5.02        15.04        2.149%
-                                                   VSS    13.24      4.54        17.78        2.541%
-``u_tile2`` R0     44.303, 12.160          VDD     VDD    12.70      4.10        16.79        2.399%
-                                                   VSS    9.93       4.47        14.40        2.058%
-``u_tile3`` R0     7.791, 12.160           VDD     VDD    10.67      4.27        14.95        2.135%
-                                                   VSS    10.90      4.77        15.67        2.239%
-``u_tile4`` MX     17.327, 21.070          VSS     VDD    9.25       4.27        13.52        1.932%
-                                                   VSS    10.95      4.77        15.73        2.247%
-``u_tile5`` MX     30.815, 21.070          VDD     VDD    9.59       5.02        14.61        2.087%
-                                                   VSS    12.37      4.54        16.92        2.417%
+``u_tile0`` R0     17.327, 12.160          VDD     VDD    10.14      4.27        14.41        2.059%
+                                                   VSS    11.28      4.77        16.05        2.294%
+``u_tile1`` R0     30.815, 12.160          VSS     VDD    10.02      5.02        15.05        2.149%
+                                                   VSS    13.25      4.54        17.79        2.541%
+``u_tile2`` R0     44.303, 12.160          VDD     VDD    12.70      4.10        16.80        2.400%
+                                                   VSS    9.94       4.47        14.41        2.058%
+``u_tile3`` R0     7.791, 12.160           VDD     VDD    10.68      4.27        14.95        2.136%
+                                                   VSS    10.91      4.77        15.68        2.240%
+``u_tile4`` MX     17.327, 21.070          VSS     VDD    9.25       4.27        13.53        1.932%
+                                                   VSS    10.96      4.77        15.73        2.247%
+``u_tile5`` MX     30.815, 21.070          VDD     VDD    9.59       5.02        14.61        2.088%
+                                                   VSS    12.38      4.54        16.92        2.417%
 ``u_tile6`` MX     44.303, 21.070          VSS     VDD    12.10      4.10        16.20        2.314%
                                                    VSS    9.00       4.47        13.47        1.924%
 ``u_tile7`` MX     7.791, 21.070           VSS     VDD    9.76       4.27        14.03        2.004%
                                                    VSS    10.67      4.77        15.44        2.206%
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
 
-The worst instance is ``u_tile1`` on ``VSS`` at 2.541%, of which the top gives 1.891% and the tile
-0.649%. The top's own cells reach 1.992% on ``VDD`` at a filler of the port row and 2.098% on ``VSS``
+The worst instance is ``u_tile1`` on ``VSS`` at 2.541%, of which the top gives 1.892% and the tile
+0.649%. The top's own cells reach 1.987% on ``VDD`` at a filler of the port row and 2.083% on ``VSS``
 at a buffer of the spine's lowest rows. In top-route-4, before the port row, the worst instance was the same at 2.708% and the top's
 own cells reached 3.028% on ``VDD`` at a clock buffer of the spine.
 

@@ -479,6 +479,9 @@ top-grt-28          top after global-route repair, crossing   -12.1        -107.
 top-route-12        top final stage after the ECO             -6.0         -6.0      -23.8
 top-eco-13          top final stage after the ECO's repairs   -0.9         -1.2      -2.6
                     and full route
+top-eco-15          top final stage after the ECO with the    -3.0         -12.4     -5.4
+                    global route's layers and lifted repair
+                    buffers
 =================== ========================================= ============ ========= ===========
 
 In the first pass the top's clock tree was balanced on one tree against the tiles' insertion delay,
@@ -491,12 +494,25 @@ The last misses on the routed top are mended by an ECO on the routed database. I
 the parasitics that the route stage extracted after writing its database, because extraction drops
 the router's patches from the database in memory (record top-eco-12). Every cell of a path short of
 setup first goes one threshold-voltage flavour faster, and every cell of a path short of hold one
-flavour slower where its own setup slack is above 40 ps. Within an incremental global route the ECO
-then repairs slew and capacitance, repairs setup with a margin of 10 ps, clocks the output registers
-that ``egr_ready`` cannot reach in time one buffer later, and puts hold buffers at the data pins to a
-margin of 1 ps, or 15 ps for the tiles' egress into the skids, which flat timing reads up to 13 ps
-shorter than the tile's views do. Every net is then routed again within its guides, since the detailed router,
-run over the route stage's wires, stopped with pins that had no access point.
+flavour slower where its own setup slack is above 40 ps, and a crossing buffer whose far loads read
+over 300 ps of slew goes up to BUFx12f. Within an incremental global route, with the global route
+stage's layers and capacity, the ECO then repairs slew and capacitance, lifts the repair buffers that
+land on the wires across the south row into the spine, repairs setup with a margin of 15 ps, clocks
+the output registers that ``egr_ready`` cannot reach in time one buffer later, and puts hold buffers at
+the data pins. Their margin is 1 ps, and wider for these endpoints:
+
+======================================= ========= =====================================================
+Endpoints                               Margin    Reason
+======================================= ========= =====================================================
+skids' head and tail registers          15 ps     flat timing reads the tiles' egress up to 13 ps
+                                                  shorter than the tile's views do
+output register heads                   12 ps     the later heads' clock nets have no parasitics when
+                                                  the slacks are read
+output register's spare entry           6 ps      the full route moves its wires
+======================================= ========= =====================================================
+
+Every net is then routed again within its guides, since the detailed router, run over the route
+stage's wires, stopped with pins that had no access point (record top-eco-13).
 
 Floorplan
 ---------
@@ -543,7 +559,9 @@ are 32 lane groups, and lane group *L* holds byte *L* of ingress streams 0 to 7
 sideband ports (``ing_valid``, ``ing_cfg``, ``ing_row_valid``, ``ing_credit``, ``egr_valid``,
 ``egr_ready``, ``egr_slot_valid``, ``egr_kind`` and ``egr_tile``, 132 pins) form one group between lanes
 15 and 16, ordered by stream. The south edge carries 2,692 pins, spread evenly over the M7 tracks that
-the top's M7 straps leave free, about one per 0.19 um. ``clk``, ``rst_n``, ``scan_en`` and the 80 scan
+the top's M7 straps leave free, about one per 0.19 um. A pin keeps 72 nm from a strap, the deck's
+spacing beside wide metal, so no pin lies within 0.36 um of a strap's centre (the routed databases up
+to top-eco-15 were placed with 32 nm on one side of each strap, record top-eco-15). ``clk``, ``rst_n``, ``scan_en`` and the 80 scan
 chain ends are 83 pins on M6 on the west edge, centred on the spine, two M6 tracks apart.
 
 Each ingress bit is registered by retime A in the port row directly above its pin, and each egress pin is

@@ -137,6 +137,8 @@ top-eco-11 (stopped)             see record   ECO          -          -         
 top-eco-12 (trial)               see record   ECO          -68.6      -217.0       -0.8       -         52      see record
 top-eco-13, final                ``d9e1ac3``  final        -0.9       -1.2         -2.6       -         27      10,466 (own)
 top-eco-13, sign-off             ``d9e1ac3``  sign-off     -1.0       -1.3         -2.6       -         27      10,466 (own)
+top-eco-14 (sign-off stopped)    ``3a4e3fb``  final        -3.7       -3.7         -14.4      -         68      10,622 (own)
+top-eco-15, final                ``5407385``  final        -3.0       -12.4        -5.4       -         17      10,623 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -166,6 +168,9 @@ top-grt-28          5,647        732              ingress into retime A and tile
                                                   class); 26 endpoints of retime A into retime B cut short by setup
 top-eco-13          5,647        732              as top-grt-28, and 3,121 more in the ECO at 3,081 endpoints, most of them
                                                   the tile egress into the skids, repaired to 15 ps for flat timing
+top-eco-14          5,647        732              as top-eco-13, and 4,549 in the ECO, the skids' heads now to 15 ps too
+top-eco-15          5,647        732              4,559 in the ECO at 4,545 endpoints: skids' heads and tails to 15 ps,
+                                                  output register heads to 12 ps, spare entry to 6 ps (10,938 in all)
 =================== ============ ================ ====================================================
 
 Records
@@ -193,6 +198,7 @@ Record                              What it decided
 ``top-route-11.rst``                the port row's trunk, the row's crossings off M3, the ECO's route
 ``top-route-12.rst``                drivers of the row's crossings, plain clock nets, the ECO's swaps
 ``top-eco-13.rst``                  the ECO's lost patches; repairs with new cells and a full route
+``top-eco-15.rst``                  the ECO's crossing nets and hold margins; the south-edge pins' clearance
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
@@ -201,15 +207,16 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
-top of top-eco-13 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+top of top-eco-15 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
 route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst``,
-``top-clock-branches.rst``, ``top-route-10.rst``, ``top-route-11.rst``, ``top-route-12.rst`` and
-``top-eco-13.rst``;
-the runs of top-route-10 to top-route-12 and top-eco-13 each give ``SIGNOFF FAIL agg_top``, their
-summary lines are in ``agg_top-route-10-signoff.txt`` to ``agg_top-route-12-signoff.txt`` and
-``agg_top-eco-13-signoff.txt``, and the figures of the latest, written with ``--record``, in
-``signoff.csv``. ``agg_top-route-11-ir.txt`` holds the lines of
-``make ir-instances`` on top-route-11. Hold figures of sign-off rows
+``top-clock-branches.rst``, ``top-route-10.rst``, ``top-route-11.rst``, ``top-route-12.rst``,
+``top-eco-13.rst`` and ``top-eco-15.rst``;
+the runs of top-route-10 to top-route-12, top-eco-13 and top-eco-15 each give ``SIGNOFF FAIL agg_top``,
+their summary lines are in ``agg_top-route-10-signoff.txt`` to ``agg_top-route-12-signoff.txt``,
+``agg_top-eco-13-signoff.txt`` and ``agg_top-eco-15-signoff.txt``, and the figures of the latest,
+written with ``--record``, in ``signoff.csv``. ``agg_top-route-11-ir.txt``, ``agg_top-route-12-ir.txt``
+and ``agg_top-eco-15-ir.txt`` hold the lines of ``make ir-instances`` on those runs. The tile's run with
+``--release`` on tile-final-5 gives ``SIGNOFF PASS agg_tile`` (``agg_tile-release-signoff.txt``). Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.
