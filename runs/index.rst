@@ -139,6 +139,7 @@ top-eco-13, final                ``d9e1ac3``  final        -0.9       -1.2      
 top-eco-13, sign-off             ``d9e1ac3``  sign-off     -1.0       -1.3         -2.6       -         27      10,466 (own)
 top-eco-14 (sign-off stopped)    ``3a4e3fb``  final        -3.7       -3.7         -14.4      -         68      10,622 (own)
 top-eco-15, final                ``5407385``  final        -3.0       -12.4        -5.4       -         17      10,623 (own)
+top-eco-15, sign-off             ``5407385``  sign-off     -4.6       -28.7        -5.4       -         17      10,623 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them

@@ -156,3 +156,45 @@ them down the channels on M5 (100 to 130 um) rather than over the tile on M7, si
 the south row keeps M5 and M6 in its channels; at 19 ohm/um and about 45 fF they read about
 400 ps at SS. Four more are BUFx2 repair buffers of the ECO in the spine, among them one that drives
 three scan-enable buffers 130 to 164 um away (490 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/agg_top.toml -j 8 --record`` on top-eco-15 (2 h 21 min, most of it in the static
+drop of both rails, computed again, and in the timing audits) gives ``SIGNOFF FAIL agg_top``, 21 passed;
+failed: grid and ir (only their stale pending rows: both pass now), drc, clocks; open: routing, lvs,
+slack, electrical (summary lines in ``agg_top-eco-15-signoff.txt``, figures in ``signoff.csv``):
+
+================================ ============================== ==============================
+Check                            top-eco-13                     top-eco-15
+================================ ============================== ==============================
+setup at SS                      -1.0 ps, 2 endpoints           -4.6 ps, 15 endpoints
+hold at FF                       -2.6 ps, 39 endpoints          -5.4 ps, 6 endpoints
+slew over 320 ps at SS           145 pins (609.5 ps)            128 pins (490.4 ps)
+grid                             1,267 pins cut off ``VSS``     passes
+static drop                      ``VSS`` not computed           1.67% VDD, 1.76% VSS (pass)
+DRC beyond stock blocks          none                           M5.AUX.3, 2 (the trunk's jog)
+routing markers                  27                             17
+shorts in the trace, in LVS      5, 2                           9, 2
+port-register skew (limit 50)    passes                         50.01 ps at 1 of 2,727
+================================ ============================== ==============================
+
+The project's checks on top-eco-15: ``make layout-checks`` 13 of 13, ``make scan-paths``,
+``make four-state-top`` (control outputs known from cycle 7), ``make scan-shift-top`` (40 chains,
+72,555 flops), ``make ir-instances`` (worst ``u_tile1`` ``VSS`` 2.541%, excerpt
+``agg_top-eco-15-ir.txt``), ``make handoff`` and ``make top-check`` (on top-place-30) pass.
+``make flat-timing`` fails: setup -4.65 ps at SS and hold -5.45 ps at FF as in sign-off, and
+tile-to-top hold -4.50 ps at FF from ``u_tile5``'s ``ing_credit`` into the credit return, a class
+that got no wider margin; the skids' heads now pass (+12.96 ps at SS). ``make top-clocks`` reads the
+port registers from -50.0 ps to +33.2 ps of the mean at SS (856 beyond 30 ps), -25.7 ps to +23.6 ps
+at FF and -34.8 ps to +27.3 ps at TT (66).
+
+What was not done
+-----------------
+
+No second round of repairs ran on the wires of the full route, so the setup, hold and slew misses of
+the table are those that the route moved. The crossings' layers in the incremental global route, the
+five nets in the tiles' margins and the M5 jog of the clock trunk need changes to the global route
+stage, which this ECO does not rerun. The wider pin clearance (``a73d712``) and the lift of buffers
+over the south row change the floorplan, placement, tree and global route stages too, and none of
+them has been run since.
