@@ -59,8 +59,14 @@ foreach inst [$block getInsts] {
 }
 
 # layer capacity
-# M7 keeps its whole capacity, because over the rows it is the only layer and carries one
-# pin net for each 0.2 um of the south edge
+# Over the rows M7 is the only layer, and the router counts 4 of its tracks in a 0.57 um gcell where
+# the 64 nm grid has 8 or 9: it halves a layer over an obstruction of the layer below when the via
+# down is wide (record top-global-route.rst), yet no net goes down to M6 over a tile, so the wires
+# there pass straight over. The 3,523 nets across the middle of the south row filled that to about
+# 90%, and the last crossings were jogged on M6 through the tiles' side margins (run top-grt-29: 5
+# gcells of overflow after 30 rounds, every one such a jog). M7 is therefore given 1.75 times the
+# router's count, 7 tracks a gcell, which leaves the straps' clearance and room for the detailed
+# router's detours.
 set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0
+set_global_routing_layer_adjustment M7 -0.75
 set_global_routing_layer_adjustment M8 1.0
