@@ -533,6 +533,17 @@ hold end's leaf goes one flavour faster, or else the start's leaf one flavour sl
 incremental update after a flavour swap can leave a wrong worst slack, so each round ends with a
 full update (record top-eco-16).
 
+A patch stage then mends the hold ends that the ECO's full route and the trim leave short, on the
+trim's database and the ECO's extraction. Each end short of 2 ps gets a chain of hold buffers at its
+data pin, or, where that pin's setup slack has no room, at the last pin along the hold path that has
+(a head of the output register takes ``egr_ready`` at its data pin). Paths from an input port are
+repaired to 2 ps plus the difference between the flow's port reference and sign-off's. The flow's
+stages load SS and FF together, and the SDC's helper then counts the port budgets from the register
+nearest the mean at both corners at once, while sign-off, one corner a session, takes the register
+nearest each corner's own mean (11.4 ps earlier at FF in top-eco-17). Only the nets that the chains
+cut lose their wires and are routed again, and a net named by a pin without an access point
+(``DRT-1231``) loses its wires too before the route runs again (record top-eco-17).
+
 Floorplan
 ---------
 
@@ -596,6 +607,12 @@ of the top therefore has no capacity on M2 to M6 over the tiles of the south row
 in its channels and margins, where the nets that do not fit on M7 cross on M5. On M3 a crossing of
 120 um has 4.4 kOhm, which no buffer can break since the row holds no cell rows, and in run
 top-route-10 the 1,679 nets routed that way gave most of the 2,691 pins over the slew limit.
+Over an obstruction of the layer below, the global router counts half the tracks of a layer whose via
+down is wide, so it gives M7 over the tiles 4 tracks in a 0.57 um gcell where the 64 nm grid has 8 or
+9. No net goes down to M6 over a tile, so M7 is given 1.75 times the router's count there. With the
+router's own count the 3,523 nets across the middle of the south row filled it to about 90%, and the
+last crossings were jogged on M6 through the tiles' side margins, where they shorted the ends of the
+tiles' topmost straps (record top-eco-17).
 
 A crossing is driven from its near end only, so every net between the port row and the spine gets a
 BUFx6f beside its driver for the loads on the far side, or, where a repair buffer in the spine drives it,

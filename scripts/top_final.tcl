@@ -1,6 +1,6 @@
 source [file dirname [info script]]/top_setup.tcl
 set ::clock_tree_built 1
-read_db $::env(TOP_BUILD)/trim.odb
+read_db $::env(TOP_BUILD)/patch.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

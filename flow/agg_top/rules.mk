@@ -64,12 +64,15 @@ TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl scripts/top_flavours.
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_trim = scripts/top_setup.tcl scripts/top_trim.tcl scripts/top_flavours.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
+TOP_SETTINGS_patch = TOP_ROUTE_ITERATIONS
+TOP_INPUTS_patch = scripts/top_setup.tcl scripts/top_patch.tcl scripts/top_hold.tcl scripts/top_grt_layers.tcl scripts/top_guides.tcl \
+  constraints/agg_top.sdc $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_gds = $(TILE_GDS)
 
 .PHONY: FORCE top-synth top-floorplan top-place top-check top-picture top-early top-clean top-cts top-grt \
-  top-route top-eco top-trim top-final top-gds top-clocks top-final-picture
+  top-route top-eco top-trim top-patch top-final top-gds top-clocks top-final-picture
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
@@ -79,6 +82,7 @@ top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-trim: $(TOP_DIR)/trim.odb
+top-patch: $(TOP_DIR)/patch.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-final-picture: $(TOP_DIR)/final.png
@@ -119,8 +123,12 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call top_stamp,eco)
 $(TOP_DIR)/trim.odb: $(TOP_DIR)/eco.odb $(call top_stamp,trim)
 	$(call top_stage,top_trim,TOP_CORNERS="SS FF")
 
+# hold buffers for the ends that the ECO's full route left short, with only their nets routed again
+$(TOP_DIR)/patch.odb: $(TOP_DIR)/trim.odb $(call top_stamp,patch)
+	$(call top_stage,top_patch,TOP_CORNERS="SS FF" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+
 # the layout is written ahead of extraction, which drops the router's patches
-$(TOP_DIR)/final.odb: $(TOP_DIR)/trim.odb $(call top_stamp,final)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/patch.odb $(call top_stamp,final)
 	$(call top_stage,top_final,TOP_CORNERS="SS FF")
 
 # the platform's layer map and cells' GDS, with the tile's own GDS; cells stay instances
