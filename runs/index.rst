@@ -147,6 +147,13 @@ top-grt-30 (global route only)   ``5c4e5ae``  global route -          -         
 top-eco-16, final                ``e7ad9fd``  final        +5.8       0            +1.5       -         17      10,623 (own)
 top-eco-16, sign-off             ``e7ad9fd``  sign-off     +1.6       0            +1.5       -         17      10,623 (own)
 top-trim-2 (trial)               see record   final        +5.8       0            +1.5       -         17      10,623 (own)
+top-grt-31                       ``a592b17``  global route -25.4      -990.6       +2.5       0         -       10,225 (own)
+top-grt-32 (trial)               see record   global route -3.4       -            -36.6      0         -       -
+top-grt-33 (trial)               see record   global route -13.1      -32.0        -36.6      0         -       10,197 (own)
+top-route-13                     ``a592b17``  detail route -          -            -          -         2       10,225 (own)
+top-eco-17, final                ``a592b17``  final        +5.6       0            -8.3       -         1       10,518 (own)
+top-eco-17, sign-off             ``a592b17``  sign-off     +5.6       0            -16.8      -         0       10,518 (own)
+top-patch-1 (trial)              see record   patch        +5.6       0            +2.0       -         0       10,518 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -181,6 +188,8 @@ top-eco-15          5,647        732              4,559 in the ECO at 4,545 endp
                                                   output register heads to 12 ps, spare entry to 6 ps (10,938 in all)
 top-cts-36          5,789        not reached      5,035 endpoints at the tree stage, classes not read
 top-eco-16          5,647        732              as top-eco-15 (the trim adds none)
+top-grt-31          5,789        1,662            1,639 endpoints at global route, classes not read
+top-eco-17          5,789        1,662            2,715 in the ECO at 2,762 endpoints (10,166 in all); top-patch-1 adds 65
 =================== ============ ================ ====================================================
 
 Records
@@ -210,6 +219,7 @@ Record                              What it decided
 ``top-eco-13.rst``                  the ECO's lost patches; repairs with new cells and a full route
 ``top-eco-15.rst``                  the ECO's crossing nets and hold margins; the south-edge pins' clearance
 ``top-eco-16.rst``                  the trim of flavours on the ECO's wires; the reroute not kept; M6 over the tiles
+``top-eco-17.rst``                  M7 capacity at global route; the new placement routed, its ECO and sign-off; the patch stage
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
@@ -218,16 +228,17 @@ written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
-top of top-eco-16 after its final stage, the layout of top-eco-15), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+top of top-eco-16 after its final stage, the layout of top-eco-15), ``agg_top-eco-17-final.png`` (the
+top of top-eco-17 after its final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
 route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst``,
 ``top-clock-branches.rst``, ``top-route-10.rst``, ``top-route-11.rst``, ``top-route-12.rst``,
-``top-eco-13.rst``, ``top-eco-15.rst`` and ``top-eco-16.rst``;
-the runs of top-route-10 to top-route-12, top-eco-13, top-eco-15 and top-eco-16 each give ``SIGNOFF FAIL agg_top``,
+``top-eco-13.rst``, ``top-eco-15.rst``, ``top-eco-16.rst`` and ``top-eco-17.rst``;
+the runs of top-route-10 to top-route-12, top-eco-13 and top-eco-15 to top-eco-17 each give ``SIGNOFF FAIL agg_top``,
 their summary lines are in ``agg_top-route-10-signoff.txt`` to ``agg_top-route-12-signoff.txt``,
-``agg_top-eco-13-signoff.txt``, ``agg_top-eco-15-signoff.txt`` and ``agg_top-eco-16-signoff.txt``, and the figures of the latest,
+``agg_top-eco-13-signoff.txt``, ``agg_top-eco-15-signoff.txt``, ``agg_top-eco-16-signoff.txt`` and ``agg_top-eco-17-signoff.txt``, and the figures of the latest,
 written with ``--record``, in ``signoff.csv``. ``agg_top-route-11-ir.txt``, ``agg_top-route-12-ir.txt``,
-``agg_top-eco-15-ir.txt`` and ``agg_top-eco-16-ir.txt`` hold the lines of ``make ir-instances`` on those runs. The tile's run with
+``agg_top-eco-15-ir.txt``, ``agg_top-eco-16-ir.txt`` and ``agg_top-eco-17-ir.txt`` hold the lines of ``make ir-instances`` on those runs. The tile's run with
 ``--release`` on tile-final-5 gives ``SIGNOFF PASS agg_tile`` (``agg_tile-release-signoff.txt``). Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.
