@@ -154,6 +154,7 @@ top-route-13                     ``a592b17``  detail route -          -         
 top-eco-17, final                ``a592b17``  final        +5.6       0            -8.3       -         1       10,518 (own)
 top-eco-17, sign-off             ``a592b17``  sign-off     +5.6       0            -16.8      -         0       10,518 (own)
 top-patch-1 (trial)              see record   patch        +5.6       0            +2.0       -         0       10,518 (own)
+top-patch-2 (stopped)            ``c8e9f9d``  patch        -          -            -          -         -       -
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them

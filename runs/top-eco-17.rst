@@ -226,9 +226,14 @@ The route took 59 minutes with a peak of 21.7 GB and met no pin without an acces
 the heads' chains went to was not read. The stage ended with a Tcl error after its last report, because its script was edited while it ran and
 OpenSTA's ``source`` reads a script a command at a time; its database, extraction and reports had
 been written. The first attempt of the trial, run beside the sign-off run's drop analysis and flat
-timing, was killed for memory. The stage as committed, with the port reference's difference
-(11.7 ps at SS and 11.4 ps at FF, measured alone on top-eco-17's final database), has not been run,
-and neither the trial's database nor a final stage on it has been through sign-off.
+timing, was killed for memory. The stage as committed in ``c8e9f9d`` was started once on the same trim (top-patch-2, 12 threads).
+It measured the port reference's difference as 11.7 ps at SS and 11.4 ps at FF, but found the same
+65 ends, because its test for a path from an input port asked for the cells of the path's first pin,
+which a top-level port also answers. A probe on the final database with the port test of the
+present script counts 3,164 ends within 13.7 ps, 1,100 of them from input ports, so the stage will
+add about that many hold buffers. top-patch-2 was stopped after the first round of its route (38
+violations, 13 minutes) to end the session. Neither trial's database nor a final stage on it has
+been through sign-off.
 
 The other project checks on top-eco-17 pass: ``make layout-checks`` (13 of 13, SLVT 1.77% at the top
 and 7.91% in all), ``make scan-paths``, ``make four-state-top`` (control outputs known from cycle 7),

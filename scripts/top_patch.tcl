@@ -87,7 +87,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $port_margin -gro
     lappend pins [get_property $point pin]
   }
   set end_margin $margin
-  if {[llength [get_cells -quiet -of_objects [lindex $pins 0]]] == 0} {
+  if {[[lindex $pins 0] is_top_level_port]} {
     set end_margin $port_margin
   }
   if {[get_property $path_end slack] < $end_margin} {

@@ -36,7 +36,7 @@ violation, no LVS short and no DRC marker beyond a stock block's, and brings the
 pins to 8, but hold fails at the fast corner, because the flow's stages count the ingress budget at
 FF from another register than sign-off does, and the port-register skew fails at SS and TT. A patch
 stage that repairs those hold ends on the routed database is committed (`c8e9f9d`), tried once
-without the port correction, and not yet run as committed. Open, with their figures and causes in
+without the port correction, and not yet run to its end with it. Open, with their figures and causes in
 `signoff/pending`:
 
 | Item | Figure in top-eco-17 (top-eco-16) | Cause |
