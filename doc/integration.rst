@@ -178,8 +178,9 @@ Ports                           Direction   ``func``,    ``shift``  Driver assum
 ``clk``                         in                                  chip's clock tree
 =============================== =========== ============ ========== ==================== =======
 
-In ``func`` and ``capture`` every load of ``scan_in`` is the scan input of a chain's first register,
-which takes its functional input while ``scan_en`` is low, so no path from ``scan_in`` is live there.
+In the stitched netlist, in ``func`` and ``capture`` every load of ``scan_in`` is the scan input of a
+chain's first register, which takes its functional input while ``scan_en`` is low, so no path from
+``scan_in`` is live there.
 
 The Liberty views state the timing at the pins against the clock pin's edge. The figures below are the
 ranges over each group of pins in the views of top-eco-16, outputs at the loads of the budget table.
@@ -231,8 +232,8 @@ A beat carries one to four entries in slots 0 upward, and ``egr_tile`` names the
 of one tile keep their order, and the order between tiles is free. An entry leaves the tile's egress in
 cycle *n* and reaches the egress pins in cycle *n* + 4 at the earliest. In the peak workload each stream
 carries about 2.25 entries a cycle, and the top bench's workload run reads 64.000 rows per cycle. A sink
-that holds ``egr_ready`` low fills the buffers back to the tiles, and the ingress credits then stop until
-it takes beats again.
+that holds ``egr_ready`` low fills the buffers back to the tiles of that stream, and their ingress credits
+then stop until it takes beats again. The other stream is not affected.
 
 Reset
 -----
@@ -283,8 +284,8 @@ Chains              Contents                                            Length i
 =================== =================================================== ================================
 
 The lengths of the top's own chains are those of top-eco-16, whose scan stitch is made at placement
-and kept by the later stages. A chain-end register takes the chain's last flop on both its functional
-and its scan input, so ``scan_in`` reaches only the first flop of its chain. In top-route-4, before the output registers and the chain-end registers, they were 1,487
+and kept by the later stages. In the stitched netlist a chain-end register takes the chain's last flop
+on both its functional and its scan input, so ``scan_in`` reaches only the first flop of its chain. In top-route-4, before the output registers and the chain-end registers, they were 1,487
 and 1,488 flops. The new layout has 72,555 flops in its chains in all.
 
 The kit's scan flop has only an inverted output, so a chain inverts at some of its links. The netlist

@@ -55,7 +55,8 @@ Port                Dir   Width   Meaning
 ``egr_ready``       in    2       per egress stream
 ``egr_slot_valid``  out   8       4 slots per stream
 ``egr_kind``        out   8       4 slots per stream
-``egr_tile``        out   24      per slot, the tile that produced the entry (3 bits)
+``egr_tile``        out   24      per slot, the tile that produced the entry, slot *j* of stream *e* in
+                                  bits 12e+3j+2:12e+3j
 ``egr_data``        out   512     4 slots of 64 bits per stream
 =================== ===== ======= ========================================================================
 
@@ -231,8 +232,10 @@ Peak workload
 -------------
 
 The peak workload runs every stream at full rate. Each block has 8 valid rows whose keys are drawn from
-``OPEN_GROUPS`` base keys in random order, each base key present at least once. One block in four
-replaces one row's key by a new key, and one block in 32 carries 8 new keys instead. The base keys change
+``OPEN_GROUPS`` base keys in random order, each base key present at least once. Block *i* of a
+stream carries 8 new keys where *i* + 3\ *s* = 32\ *n* + 31, and otherwise replaces one row of a base
+key that is present twice by a new key where *i* + *s* = 4\ *n* + 1, with *s* = 0 for the tile and the
+stream number at the top. The base keys change
 every 256 blocks. The open groups then fold most rows, and the tile emits about 0.6 groups a block on
 average, below the one group a block at which the egress would limit throughput. The expected ingress
 rate is exactly 8 rows per cycle per tile and 64 at the top.
@@ -266,6 +269,9 @@ Scan
 ----
 
 In ``shift`` mode ``clk`` runs at 100 MHz and ``scan_en`` is high. Every register of the design is a scan
-register, and each chain runs from ``scan_in`` bit *i* to ``scan_out`` bit *i*. One slow cycle must pass
+register, and each chain runs from ``scan_in`` bit *i* to ``scan_out`` bit *i*. Before the chains are
+stitched, ``scan_out[31:0]`` of the top is low and ``scan_out[32+i]`` repeats ``scan_in[32+i]`` one cycle
+later, in every mode. One slow cycle must pass
 between the last shift edge and the launch pulse of a ``capture`` test. ``scan_en`` is low in ``func`` and
-``capture``.
+``capture``. After shift or capture the state is undefined until a reset of the minimum length, after
+which the block behaves as after power-up.
