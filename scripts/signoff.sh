@@ -21,8 +21,17 @@ make LEVEL=agg_tile gds views || { echo "FAIL the tile does not build"; exit 1; 
 make top-gds || { echo "FAIL the top does not build"; exit 1; }
 
 # the sign-off command at every level, each run's figures written to runs/signoff.csv
-step "signoff agg_tile" signoff run signoff/agg_tile.toml -j $jobs --out build/signoff/agg_tile --record
-step "signoff agg_top" signoff run signoff/agg_top.toml -j $jobs --out build/signoff/agg_top --record
+# A level passes only on SIGNOFF PASS, because signoff run also exits 0 for SIGNOFF OPEN.
+level() {
+  local name=$1
+  local log=build/signoff/$name.log
+  mkdir -p build/signoff
+  signoff run signoff/$name.toml -j $jobs --out build/signoff/$name --record 2>&1 | tee $log
+  tail -n 1 $log | grep -q '^SIGNOFF PASS '
+}
+
+step "signoff agg_tile" level agg_tile
+step "signoff agg_top" level agg_top
 
 # the project's own checks
 for target in scan-shift four-state scan-shift-top four-state-top scan-paths flat-timing layout-checks \
