@@ -12,6 +12,11 @@ has been routed (runs top-route-12, top-eco-15 and top-eco-16, not signed off), 
 positions, bump map and scan chains are given from it. The clock, the port timing and the IR drop per
 instance are those of top-eco-16, the routed database of release 1.0. Each table names its run.
 
+That database is not free of shorts, and must not go into chip LVS as it stands. Its sign-off run finds
+two supply shorts in LVS (``VDD`` to net ``_01296_`` and two crossing nets, ``VSS`` to net ``_18022_`` and
+two crossing nets) and nine shorts on M3 and M6 in routing. The top of top-eco-17, made from the present
+sources, routed without them, but it is not signed off either and is not the release.
+
 Outline
 -------
 

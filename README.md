@@ -47,6 +47,7 @@ without the port correction, and not yet run to its end with it. Open, with thei
 | flat timing | `make flat-timing` | fails on top-eco-17 with tile-final-5: the top's ingress into retime A misses hold by 16.76 ps at FF (as at sign-off), and top-to-tile hold by 11.95 ps at FF (`gen_tile[4].u_retime_tile` into `u_tile4`); setup passes (+5.63 ps at SS), tile-to-top hold passes (+6.21 ps at FF); top-eco-16 failed tile-to-top hold by 4.43 ps |
 | port registers from the mean | -27.8 ps to +68.6 ps at SS, 391 beyond 30 ps (-41.5 ps to +42.7 ps, 413) | output register heads of stream 1 late at every corner |
 | hold buffers | 10,166 against fewer than 4,000 (10,938) | ingress into retime A and the tiles' egress into the skids |
+| shorts in release 1.0 | the top of top-eco-16 fails LVS with 2 supply shorts (`VDD` to `_01296_`, `VSS` to `_18022_`, each with two crossing nets) and routing with 9 shorts on M3 and M6; it cannot pass chip LVS | the M6 shorts are jogs of south-row crossings into the tiles (record `top-eco-17.rst`), the M3 shorts were not analysed; top-eco-17 has neither, but it is not the release |
 
 ## Targets
 
