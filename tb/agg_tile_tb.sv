@@ -23,6 +23,13 @@ module agg_tile_tb;
   localparam int MAX_ERRORS = 20;
   localparam int PROGRESS_LIMIT = 4000;
 
+  // reset and scan timing from the interface specification
+  localparam int MIN_RESET = 2;
+  localparam int QUIET_AFTER = 2;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int SHIFT_CYCLES = 100;
+  localparam int CAPTURE_PULSES = 4;
+
   logic clk = 0;
   logic rst_n = 0;
   logic scan_en = 0;
@@ -61,6 +68,7 @@ module agg_tile_tb;
   string test_name = "";
   int seed = 1;
   real period_ns = 1.0;
+  real next_period_ns = 1.0;
   int turnaround = 2;
   bit turnaround_given = 0;
   longint cycle_limit = 200000;
@@ -116,6 +124,11 @@ module agg_tile_tb;
   int reset_request = 0;
   bit reset_low_1 = 1;
   bit reset_low_2 = 1;
+
+  // shift from scan_start, then capture and a reset, with the checks off until scan_quiet
+  bit scan_request = 0;
+  longint scan_start = -1;
+  longint scan_quiet = -1;
 
   // sink
   int ready_mode = READY_ALWAYS;
@@ -298,13 +311,23 @@ module agg_tile_tb;
   task automatic step(longint n);
     bit reset_now;
     bit sent;
+    bit scanning;
     if (reset_request > 0) begin
       reset_start = n;
       reset_length = reset_request;
       reset_request = 0;
     end
+    if (scan_request) begin
+      scan_start = n + 2;
+      reset_start = scan_start + SHIFT_CYCLES + CAPTURE_PULSES;
+      reset_length = MIN_RESET;
+      scan_quiet = reset_start + QUIET_AFTER;
+      scan_request = 0;
+    end
     reset_now = n >= reset_start && n < reset_start + reset_length;
     rst_n = !reset_now;
+    scanning = n >= scan_start && n < scan_quiet;
+    drive_scan(n);
     if (reset_now) begin
       model.reset();
       ledger.delete();
@@ -312,10 +335,12 @@ module agg_tile_tb;
       blocks_since_reset = 0;
       first_send_after_reset = -1;
     end
-    drive_partner(n, reset_now, sent);
-    drive_sink(reset_now);
-    check_ingress(n, reset_now, sent);
-    check_egress(n);
+    drive_partner(n, reset_now, scanning, sent);
+    drive_sink(reset_now, scanning);
+    if (!scanning) begin
+      check_ingress(n, reset_now, sent);
+      check_egress(n);
+    end
     reset_low_2 = reset_low_1;
     reset_low_1 = reset_now;
     if (n > cycle_limit) begin
@@ -326,8 +351,20 @@ module agg_tile_tb;
     if (errors >= MAX_ERRORS) end_run();
   endtask
 
+  // periods are set a cycle ahead, and every cycle from the first shift cycle to the launch
+  // pulse is slow
+  task automatic drive_scan(longint n);
+    bit shifting;
+    bit slow;
+    shifting = scan_start >= 0 && n >= scan_start && n < scan_start + SHIFT_CYCLES;
+    slow = scan_start >= 0 && n + 1 >= scan_start && n + 1 <= scan_start + SHIFT_CYCLES;
+    scan_en = shifting;
+    scan_in = shifting ? 4'(cycle_rnd()) : '0;
+    next_period_ns = slow ? SHIFT_PERIOD_NS : period_ns;
+  endtask
+
   // credits are registered, so one that comes in cycle c serves a block in cycle c + turnaround
-  task automatic drive_partner(longint n, bit reset_now, output bit sent);
+  task automatic drive_partner(longint n, bit reset_now, bit scanning, output bit sent);
     sent = 0;
     while (credit_pipe.size() > 0 && credit_pipe[0] + turnaround <= n) begin
       void'(credit_pipe.pop_front());
@@ -337,7 +374,7 @@ module agg_tile_tb;
       held = 0;
       credit_pipe.delete();
     end
-    if (!reset_now && held > 0 && stimulus.size() > 0 &&
+    if (!reset_now && !scanning && held > 0 && stimulus.size() > 0 &&
         idle_cycles >= stimulus[0].gap) begin
       block_t block;
       block = stimulus.pop_front();
@@ -363,10 +400,10 @@ module agg_tile_tb;
       end
     end
     idle_cycles = sent ? 0 : idle_cycles + 1;
-    if (!reset_now && ing_credit === 1'b1) credit_pipe.push_back(n);
+    if (!reset_now && !scanning && ing_credit === 1'b1) credit_pipe.push_back(n);
   endtask
 
-  task automatic drive_sink(bit reset_now);
+  task automatic drive_sink(bit reset_now, bit scanning);
     bit ready;
     case (ready_mode)
       READY_RANDOM: ready = cycle_range(0, 99) < ready_percent;
@@ -381,6 +418,7 @@ module agg_tile_tb;
       ready = 0;
       ready_low_cycles--;
     end
+    if (scanning) ready = 1'(cycle_rnd());
     if (ready_hold_low || reset_now) ready = 0;
     egr_ready = ready;
   endtask
@@ -392,7 +430,7 @@ module agg_tile_tb;
     w = reset_length;
 
     // reset table
-    if (n >= c + 2 && n <= c + w + 1 && ing_credit !== 1'b0) begin
+    if (n >= c + QUIET_AFTER && n <= c + w + 1 && ing_credit !== 1'b0) begin
       fail($sformatf("ing_credit high in cycle %0d of a reset in cycles %0d to %0d", n, c, c + w - 1));
     end
     if (n >= c + w + 2 && n <= c + w + 1 + CREDITS && ing_credit !== 1'b1) begin
@@ -429,7 +467,7 @@ module agg_tile_tb;
     if (n < 2) return;
 
     // quiet from c + 2 until the first block after the reset can reach egress
-    if (n >= c + 2 && (first_send_after_reset < 0 || n < first_send_after_reset + LATENCY) &&
+    if (n >= c + QUIET_AFTER && (first_send_after_reset < 0 || n < first_send_after_reset + LATENCY) &&
         egr_valid !== 1'b0) begin
       fail($sformatf("egress offered in cycle %0d after a reset from cycle %0d", n, c));
     end
@@ -546,11 +584,15 @@ module agg_tile_tb;
 
   // reset of the given length; the next queued block must go in the first cycle a credit allows
   task automatic reset_and_probe(int length, block_t probe);
-    longint expected_send;
     stimulus.delete();
     start_reset(length);
+    probe_after_reset(probe);
+  endtask
+
+  task automatic probe_after_reset(block_t probe);
+    longint expected_send;
     send(probe);
-    expected_send = reset_start + length + 2 + turnaround;
+    expected_send = reset_start + reset_length + 2 + turnaround;
     while (cycle <= expected_send + 1) @(posedge clk);
     if (first_send_after_reset != expected_send) begin
       fail($sformatf("first block after reset in cycle %0d, expected %0d", first_send_after_reset,
@@ -1051,6 +1093,44 @@ module agg_tile_tb;
     end
   endtask
 
+  // shift and capture load arbitrary state, which the next reset must clear
+  task automatic run_scan();
+    key_list_t pool;
+    bit [15:0] key;
+    $display("partner turnaround %0d", turnaround);
+    reset_and_probe(MIN_RESET, data_block(fresh_keys(ROWS), 8'hFF));
+
+    // open groups at full rate
+    for (int i = 0; i < 100; i++) begin
+      if (i % 25 == 0) pool = fresh_keys(OPEN_GROUPS + 1);
+      send(data_block(pool_keys(pool), 8'hFF));
+    end
+    wait_drained();
+    $display("%0d groups open before the shift", model.open_count());
+
+    // shift, capture and reset
+    scan_request = 1;
+    @(posedge clk);
+    @(posedge clk);
+    probe_after_reset(data_block(fresh_keys(ROWS), 8'hFF));
+    $display("shift in cycles %0d to %0d, capture pulses at edges %0d to %0d, reset of %0d cycles from cycle %0d",
+             scan_start, scan_start + SHIFT_CYCLES - 1, scan_start + SHIFT_CYCLES + 1,
+             scan_start + SHIFT_CYCLES + CAPTURE_PULSES, reset_length, reset_start);
+
+    // the reset limit holds a long run open until the flush
+    key = fresh_key();
+    repeat (24) send(data_block(same_keys(key), 8'hFF));
+    send(packet_block(OP_FLUSH, 8'h01, 16'h0));
+
+    // traffic against the reset model
+    random_traffic(150);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    random_traffic(150);
+    wait_sent();
+    ready_mode = READY_ALWAYS;
+  endtask
+
   initial begin
     int value;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -1061,14 +1141,23 @@ module agg_tile_tb;
       turnaround = value;
       turnaround_given = 1;
     end
+    next_period_ns = period_ns;
     source = new(seed);
     cycle_source = new(seed + 1000);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
   end
 
+  // each cycle takes the period set before its rising edge
   initial begin
     #1;
-    forever #(period_ns / 2.0) clk = ~clk;
+    #(period_ns / 2.0);
+    forever begin
+      real half;
+      half = next_period_ns / 2.0;
+      clk = 1;
+      #(half) clk = 0;
+      #(half);
+    end
   end
 
   initial begin
@@ -1111,6 +1200,10 @@ module agg_tile_tb;
       "random": begin
         cycle_limit = 40000;
         run_random();
+      end
+      "scan": begin
+        cycle_limit = 4000;
+        run_scan();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

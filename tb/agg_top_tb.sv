@@ -31,6 +31,9 @@ module agg_top_tb;
   localparam int INGRESS_STAGES = 2;
   localparam int EGRESS_STAGES = 4;
   localparam int TOP_LATENCY = INGRESS_STAGES + LATENCY + EGRESS_STAGES;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int SHIFT_CYCLES = 100;
+  localparam int CAPTURE_PULSES = 4;
 
   logic clk = 0;
   logic rst_n = 0;
@@ -72,6 +75,7 @@ module agg_top_tb;
   string test_name = "";
   int seed = 1;
   real period_ns = 1.0;
+  real next_period_ns = 1.0;
   int turnaround = 3;
   int turnaround_base = 3;
   longint cycle_limit = 100000;
@@ -128,6 +132,11 @@ module agg_top_tb;
   bit reset_low_1 = 1;
   bit reset_low_2 = 1;
   bit reset_low_3 = 1;
+
+  // shift from scan_start, then capture and a reset, with the checks off until scan_quiet
+  bit scan_request = 0;
+  longint scan_start = -1;
+  longint scan_quiet = -1;
 
   // sinks
   int ready_mode[STREAMS];
@@ -314,13 +323,23 @@ module agg_top_tb;
   task automatic step(longint n);
     bit reset_now;
     bit [TILES-1:0] sent;
+    bit scanning;
     if (reset_request > 0) begin
       reset_start = n;
       reset_length = reset_request;
       reset_request = 0;
     end
+    if (scan_request) begin
+      scan_start = n + 2;
+      reset_start = scan_start + SHIFT_CYCLES + CAPTURE_PULSES;
+      reset_length = MIN_RESET;
+      scan_quiet = reset_start + QUIET_AFTER;
+      scan_request = 0;
+    end
     reset_now = n >= reset_start && n < reset_start + reset_length;
     rst_n = !reset_now;
+    scanning = n >= scan_start && n < scan_quiet;
+    drive_scan(n);
     if (reset_now) begin
       model.reset();
       for (int s = 0; s < TILES; s++) begin
@@ -331,10 +350,12 @@ module agg_top_tb;
       end
       first_send_after_reset = -1;
     end
-    for (int s = 0; s < TILES; s++) drive_partner(s, n, reset_now, sent[s]);
-    for (int e = 0; e < STREAMS; e++) drive_sink(e, n, reset_now);
-    for (int s = 0; s < TILES; s++) check_ingress(s, n, reset_now, sent[s]);
-    for (int e = 0; e < STREAMS; e++) check_egress(e, n);
+    for (int s = 0; s < TILES; s++) drive_partner(s, n, reset_now, scanning, sent[s]);
+    for (int e = 0; e < STREAMS; e++) drive_sink(e, n, reset_now, scanning);
+    if (!scanning) begin
+      for (int s = 0; s < TILES; s++) check_ingress(s, n, reset_now, sent[s]);
+      for (int e = 0; e < STREAMS; e++) check_egress(e, n);
+    end
     reset_low_3 = reset_low_2;
     reset_low_2 = reset_low_1;
     reset_low_1 = reset_now;
@@ -346,8 +367,20 @@ module agg_top_tb;
     if (errors >= MAX_ERRORS) end_run();
   endtask
 
+  // periods are set a cycle ahead, and every cycle from the first shift cycle to the launch
+  // pulse is slow
+  task automatic drive_scan(longint n);
+    bit shifting;
+    bit slow;
+    shifting = scan_start >= 0 && n >= scan_start && n < scan_start + SHIFT_CYCLES;
+    slow = scan_start >= 0 && n + 1 >= scan_start && n + 1 <= scan_start + SHIFT_CYCLES;
+    scan_en = shifting;
+    scan_in = shifting ? 40'({cycle_rnd(), cycle_rnd()}) : '0;
+    next_period_ns = slow ? SHIFT_PERIOD_NS : period_ns;
+  endtask
+
   // credits are registered, so one that comes in cycle c serves a block in cycle c + turnaround
-  task automatic drive_partner(int s, longint n, bit reset_now, output bit sent);
+  task automatic drive_partner(int s, longint n, bit reset_now, bit scanning, output bit sent);
     sent = 0;
     while (credit_pipe[s].size() > 0 && credit_pipe[s][0] + turnaround <= n) begin
       void'(credit_pipe[s].pop_front());
@@ -357,7 +390,7 @@ module agg_top_tb;
       held[s] = 0;
       credit_pipe[s].delete();
     end
-    if (!reset_now && held[s] > 0 && stimulus[s].size() > 0 &&
+    if (!reset_now && !scanning && held[s] > 0 && stimulus[s].size() > 0 &&
         idle_cycles[s] >= stimulus[s][0].gap) begin
       block_t block;
       block = stimulus[s].pop_front();
@@ -380,11 +413,11 @@ module agg_top_tb;
       end
     end
     idle_cycles[s] = sent ? 0 : idle_cycles[s] + 1;
-    if (!reset_now && ing_credit[s] === 1'b1) credit_pipe[s].push_back(n);
+    if (!reset_now && !scanning && ing_credit[s] === 1'b1) credit_pipe[s].push_back(n);
   endtask
 
   // a sink in reset may be ready once the egress is quiet, and nothing may transfer then
-  task automatic drive_sink(int e, longint n, bit reset_now);
+  task automatic drive_sink(int e, longint n, bit reset_now, bit scanning);
     bit ready;
     case (ready_mode[e])
       READY_RANDOM: ready = cycle_range(0, 99) < ready_percent;
@@ -403,6 +436,7 @@ module agg_top_tb;
       ready = 0;
       ready_low_cycles[e]--;
     end
+    if (scanning) ready = 1'(cycle_rnd());
     if (ready_hold_low || (reset_now && n < reset_start + QUIET_AFTER)) ready = 0;
     egr_ready[e] = ready;
   endtask
@@ -766,11 +800,24 @@ module agg_top_tb;
     set_ready(READY_ALWAYS);
   endtask
 
+  // a block on every stream, each due in the first cycle its credit allows after the reset
+  task automatic probe_after_reset();
+    longint expected_send;
+    for (int s = 0; s < TILES; s++) send(s, data_block(fresh_keys(ROWS), 8'hFF));
+    expected_send = reset_start + reset_length + CREDIT_AFTER + turnaround;
+    while (cycle <= expected_send + 1) @(posedge clk);
+    for (int s = 0; s < TILES; s++) begin
+      if (first_send[s] != expected_send) begin
+        fail($sformatf("first block after reset on stream %0d in cycle %0d, expected %0d", s, first_send[s],
+                       expected_send));
+      end
+    end
+  endtask
+
   task automatic run_reset();
     int lengths[6] = '{3, 3, 4, 6, 3, 10};
     foreach (lengths[k]) begin
       int style;
-      longint expected_send;
       style = k % 3;
 
       // random start state
@@ -807,15 +854,7 @@ module agg_top_tb;
       for (int s = 0; s < TILES; s++) stimulus[s].delete();
       turnaround = k % 2 == 0 ? 2 : 3;
       start_reset(lengths[k]);
-      for (int s = 0; s < TILES; s++) send(s, data_block(fresh_keys(ROWS), 8'hFF));
-      expected_send = reset_start + lengths[k] + CREDIT_AFTER + turnaround;
-      while (cycle <= expected_send + 1) @(posedge clk);
-      for (int s = 0; s < TILES; s++) begin
-        if (first_send[s] != expected_send) begin
-          fail($sformatf("first block after reset on stream %0d in cycle %0d, expected %0d", s, first_send[s],
-                         expected_send));
-        end
-      end
+      probe_after_reset();
       $display("reset of %0d cycles from cycle %0d, style %0d", lengths[k], reset_start, style);
       ready_hold_low = 0;
       set_ready(READY_ALWAYS);
@@ -823,6 +862,50 @@ module agg_top_tb;
       wait_drained();
     end
     turnaround = turnaround_base;
+  endtask
+
+  // shift and capture load arbitrary state, which the next reset must clear
+  task automatic run_scan();
+    start_reset(MIN_RESET);
+    probe_after_reset();
+
+    // open groups at full rate on every stream
+    for (int s = 0; s < TILES; s++) begin
+      key_list_t pool;
+      for (int i = 0; i < 100; i++) begin
+        if (i % 25 == 0) pool = fresh_keys(OPEN_GROUPS + 1);
+        send(s, data_block(pool_keys(pool), 8'hFF));
+      end
+    end
+    wait_sent();
+    wait_drained();
+
+    // shift, capture and reset
+    scan_request = 1;
+    @(posedge clk);
+    @(posedge clk);
+    probe_after_reset();
+    $display("shift in cycles %0d to %0d, capture pulses at edges %0d to %0d, reset of %0d cycles from cycle %0d",
+             scan_start, scan_start + SHIFT_CYCLES - 1, scan_start + SHIFT_CYCLES + 1,
+             scan_start + SHIFT_CYCLES + CAPTURE_PULSES, reset_length, reset_start);
+
+    // the reset limit holds a long run open until the flush
+    for (int s = 0; s < TILES; s++) begin
+      bit [15:0] key;
+      key_list_t keys;
+      key = fresh_key();
+      for (int r = 0; r < ROWS; r++) keys.push_back(key);
+      repeat (24) send(s, data_block(keys, 8'hFF));
+      send(s, packet_block(OP_FLUSH, 8'(s), 16'h0));
+    end
+
+    // traffic against the reset model
+    random_traffic_all(120, 8);
+    set_ready(READY_RANDOM);
+    ready_percent = 70;
+    random_traffic_all(120, 8);
+    wait_sent();
+    set_ready(READY_ALWAYS);
   endtask
 
   task automatic run_random();
@@ -851,6 +934,7 @@ module agg_top_tb;
     if ($value$plusargs("seed=%d", value)) seed = value;
     if ($value$plusargs("turnaround=%d", value)) turnaround = value;
     turnaround_base = turnaround;
+    next_period_ns = period_ns;
     source = new(seed);
     cycle_source = new(seed + 1000);
     for (int s = 0; s < TILES; s++) begin
@@ -870,9 +954,17 @@ module agg_top_tb;
     $display("test %s seed %0d period %0.3f ns turnaround %0d", test_name, seed, period_ns, turnaround);
   end
 
+  // each cycle takes the period set before its rising edge
   initial begin
     #1;
-    forever #(period_ns / 2.0) clk = ~clk;
+    #(period_ns / 2.0);
+    forever begin
+      real half;
+      half = next_period_ns / 2.0;
+      clk = 1;
+      #(half) clk = 0;
+      #(half);
+    end
   end
 
   // the start state is arbitrary until reset has passed the reset pipeline into the tiles,
@@ -910,6 +1002,10 @@ module agg_top_tb;
       "random": begin
         cycle_limit = 30000;
         run_random();
+      end
+      "scan": begin
+        cycle_limit = 4000;
+        run_scan();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
