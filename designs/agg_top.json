@@ -52,7 +52,8 @@
       "+test=reset +seed=2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=scan +seed=1"
+      "+test=scan +seed=1",
+      "+test=one_group +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

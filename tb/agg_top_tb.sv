@@ -35,6 +35,11 @@ module agg_top_tb;
   localparam int SHIFT_CYCLES = 100;
   localparam int CAPTURE_PULSES = 4;
 
+  // egress packing rate
+  localparam int RATE_WARM_UP = 300;
+  localparam int RATE_WINDOW = 4000;
+  localparam int PATTERN_LENGTH = 16;
+
   logic clk = 0;
   logic rst_n = 0;
   logic scan_en = 0;
@@ -698,6 +703,81 @@ module agg_top_tb;
     if (rate != 64.0) fail($sformatf("peak workload reads %0.3f rows per cycle", rate));
   endtask
 
+  // d new keys beside the open keys leave exactly d groups. Where the open keys do not all fit,
+  // the smallest new keys take the groups of those left out.
+  function automatic key_list_t departure_keys(ref key_list_t open, input int departures);
+    key_list_t kept;
+    key_list_t fresh;
+    key_list_t keys;
+    int_list_t order;
+    kept = open;
+    while (kept.size() > ROWS - departures) kept.delete(rnd_range(0, kept.size() - 1));
+    fresh = fresh_keys(departures);
+    order = shuffled_rows();
+    for (int r = 0; r < ROWS; r++) keys.push_back(16'h0);
+    for (int i = 0; i < departures; i++) keys[order[i]] = fresh[i];
+    for (int i = departures; i < ROWS; i++) begin
+      int pick;
+      pick = i - departures < kept.size() ? i - departures : rnd_range(0, kept.size() - 1);
+      keys[order[i]] = kept[pick];
+    end
+    if (kept.size() < open.size()) begin
+      fresh.sort();
+      open = kept;
+      for (int i = 0; open.size() < OPEN_GROUPS; i++) open.push_back(fresh[i]);
+    end
+    return keys;
+  endfunction
+
+  // every stream at full rate, each tile leaving pattern[(start + i) % 16] groups at its block i
+  task automatic run_rate(int pattern[PATTERN_LENGTH], int start[TILES]);
+    int blocks;
+    longint window_first;
+    longint window_last;
+    longint rows;
+    longint groups;
+    real rate;
+    turnaround = 3;
+    set_ready(READY_ALWAYS);
+    blocks = RATE_WARM_UP + RATE_WINDOW + 200;
+    wait_drained();
+    recording = 1;
+    for (int s = 0; s < TILES; s++) begin
+      key_list_t open;
+      send_cycle[s].delete();
+      open = fresh_keys(OPEN_GROUPS);
+      send(s, data_block(departure_keys(open, 0), 8'hFF));
+      for (int i = 0; i < blocks; i++) begin
+        send(s, data_block(departure_keys(open, pattern[(start[s] + i) % PATTERN_LENGTH]), 8'hFF));
+      end
+      send(s, packet_block(OP_FLUSH, 8'(s), 16'h0));
+    end
+    wait_sent();
+    recording = 0;
+
+    // window of 4,000 cycles after the warm-up, on data blocks only
+    window_first = send_cycle[0][0];
+    for (int s = 1; s < TILES; s++) begin
+      if (send_cycle[s][0] < window_first) window_first = send_cycle[s][0];
+    end
+    window_first += RATE_WARM_UP;
+    window_last = window_first + RATE_WINDOW;
+    rows = 0;
+    for (int s = 0; s < TILES; s++) begin
+      if (send_cycle[s][blocks] < window_last) fail($sformatf("stream %0d ran out of blocks in the window", s));
+      for (int i = 0; i <= blocks; i++) begin
+        if (send_cycle[s][i] >= window_first && send_cycle[s][i] < window_last) rows += ROWS;
+      end
+    end
+    rate = real'(rows) / real'(RATE_WINDOW);
+    groups = 0;
+    for (int k = 0; k < TILES; k++) groups += model.tiles[k].groups_out;
+    $display("window cycles %0d to %0d, %0d groups for %0d blocks", window_first, window_last, groups,
+             TILES * (blocks + 1));
+    $display("FIGURE rows_per_cycle %0.3f", rate);
+    if (rate != 64.0) fail($sformatf("egress packing reads %0.3f rows per cycle", rate));
+  endtask
+
   // one block alone on each stream in turn
   task automatic run_latency();
     for (int s = 0; s < TILES; s++) begin
@@ -1006,6 +1086,18 @@ module agg_top_tb;
       "scan": begin
         cycle_limit = 4000;
         run_scan();
+      end
+      "one_group": begin
+        cycle_limit = 12000;
+        run_rate('{default: 1}, '{default: 0});
+      end
+      "pattern_a": begin
+        cycle_limit = 12000;
+        run_rate('{0, 0, 0, 0, 3, 0, 4, 0, 0, 0, 7, 1, 1, 0, 0, 0}, '{default: 0});
+      end
+      "pattern_b": begin
+        cycle_limit = 12000;
+        run_rate('{0, 0, 0, 0, 1, 0, 0, 0, 7, 2, 0, 0, 5, 0, 0, 0}, '{9, 14, 1, 6, 7, 11, 1, 4});
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
