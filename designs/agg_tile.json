@@ -30,6 +30,7 @@
     "top": "agg_tile_tb",
     "files": [
       "model/agg_model_pkg.sv",
+      "tb/agg_assertion_control.sv",
       "tb/agg_tile_tb.sv"
     ],
     "inc": [],

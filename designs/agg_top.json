@@ -38,6 +38,7 @@
     "top": "agg_top_tb",
     "files": [
       "model/agg_model_pkg.sv",
+      "tb/agg_assertion_control.sv",
       "tb/agg_top_tb.sv"
     ],
     "inc": [],

@@ -5,7 +5,8 @@ The plan was reviewed against the project's targets before any design work, by w
 through it step by step. Each fault below was shown with a failing case and fixed in the plan, and no
 target was eased. R1 to R12 come from the plan review, S1 to S4 from a second reading of the plan, S5
 from the top's clock tree runs, and P1 to P5 from the review of the port row, the output register and the
-chain-end registers, which was given only the requirements and the changed parts of the specification. W1 to W3 are open weaknesses of the design that the mutant runs show.
+chain-end registers, which was given only the requirements and the changed parts of the specification. W1 to W3 are open weaknesses of the design that the mutant runs show, and W4 a fault found in the
+benches' scan runs.
 Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top testbench
 (``tb/agg_top_tb.sv``), selected by ``+test=NAME``, and the figures given for them are those of the
 sign-off bench at commit 3167014. Flow runs are named as in the runs table.
@@ -250,6 +251,17 @@ sign-off bench at commit 3167014. Flow runs are named as in the runs table.
      - low
      - No fix. The bench cannot reach a state in which the mutant differs.
      - tile mutant run in continuous integration at commit 72ec956 (survivor, open)
+   * - W4
+     - A shift loads every bank through its open clock gate, and the state that results breaks the
+       invariants that the design's assertions hold. ``group_below_limit`` in ``agg_carry`` fired from the
+       second shift edge on, at the tile and in every tile of the top, and the assertions are disabled by
+       the local reset alone.
+     - medium
+     - The assertion control, which each bench instantiates beside the block, turns every assertion off
+       at an edge with ``scan_en`` high and on again after the next reset (Specification, Clocks, resets
+       and modes).
+     - tile and top bench ``scan`` (100 shift cycles at 10 ns, one slow cycle, four capture pulses, a
+       reset of the minimum length, then traffic against a freshly reset model)
 
 Two points were noted without being counted as faults. The top's own logic was expected to exceed its
 estimate of 15,000 cells. The first synthesis gives 26,658 cells and 11,763 flops (run top-synth-2), and

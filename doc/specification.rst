@@ -105,6 +105,14 @@ its pin to the scan enable of every flop and the test enable of every clock gate
 ``scan_in`` and ``scan_out`` connect straight to the chain ends. One slow clock cycle separates the last
 shift edge from the launch pulse of a capture test, which gives ``scan_en`` a full shift period to fall.
 
+A shift loads arbitrary state into every bank, since every clock gate is open while ``scan_en`` is high,
+and capture then works from that state. The design's assertions therefore hold only from the reset that
+follows the last shift. The assertion control (``tb/agg_assertion_control.sv``), which each bench instantiates
+beside the block on the same ``clk``, ``rst_n`` and ``scan_en``, turns every assertion off at an edge at
+which ``scan_en`` is high and on again at the first edge after ``rst_n`` returns high. Each assertion is
+disabled by its module's own reset as well, which is still asserted then. The control stays outside the
+RTL files because any edit to them, the assertions included, gives synthesis another netlist.
+
 Tile pipeline
 -------------
 
