@@ -144,6 +144,11 @@ clean:
 scan-shift: $(PROJECT_ROOT)/build/agg_tile/final.odb
 	NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
 
+# egress packing rate of the top under fixed departure patterns
+.PHONY: top-rate
+top-rate:
+	scripts/top_rate.sh
+
 # four-state run of the final tile netlist, no control output unknown after reset
 .PHONY: four-state
 four-state: $(PROJECT_ROOT)/build/agg_tile/final.odb

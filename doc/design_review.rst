@@ -5,8 +5,8 @@ The plan was reviewed against the project's targets before any design work, by w
 through it step by step. Each fault below was shown with a failing case and fixed in the plan, and no
 target was eased. R1 to R12 come from the plan review, S1 to S4 from a second reading of the plan, S5
 from the top's clock tree runs, and P1 to P5 from the review of the port row, the output register and the
-chain-end registers, which was given only the requirements and the changed parts of the specification. W1 to W3 are open weaknesses of the design that the mutant runs show, and W4 a fault found in the
-benches' scan runs.
+chain-end registers, which was given only the requirements and the changed parts of the specification. W1 to W3 are open weaknesses of the design that the mutant runs show, and W4 and W5 faults found in
+the benches' scan and rate runs.
 Bench runs are runs of the tile testbench (``tb/agg_tile_tb.sv``) or the top testbench
 (``tb/agg_top_tb.sv``), selected by ``+test=NAME``, and the figures given for them are those of the
 sign-off bench at commit 3167014. Flow runs are named as in the runs table.
@@ -262,6 +262,14 @@ sign-off bench at commit 3167014. Flow runs are named as in the runs table.
        and modes).
      - tile and top bench ``scan`` (100 shift cycles at 10 ns, one slow cycle, four capture pulses, a
        reset of the minimum length, then traffic against a freshly reset model)
+   * - W5
+     - With two open groups and every stream at full rate, fixed departure patterns of 16 and 15 groups
+       in 16 blocks on every tile, both within the tile's rule, give 60.24 and 61.54 rows a cycle at the
+       top. The packs never split a beat, and the tile skids hold 2 beats however few entries they carry.
+     - high
+     - No fix yet. The Interface states the top's condition for full rate, which falls short of data
+       that averages one group a block.
+     - ``make top-rate`` (fails, open) and top bench ``one_group`` (64.000)
 
 Two points were noted without being counted as faults. The top's own logic was expected to exceed its
 estimate of 15,000 cells. The first synthesis gives 26,658 cells and 11,763 flops (run top-synth-2), and

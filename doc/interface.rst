@@ -223,7 +223,17 @@ The tile accepts one block per cycle for as long as the credit loop allows and t
 egress carries up to four entries a cycle. With the sink ready in every cycle, the pipeline never holds
 while every run of *k* consecutive blocks leaves at most 4\ *k* + 4 groups, so a block of 8 groups costs no
 cycle when the next block leaves none. Blocks that leave more than that are held back until the egress
-has caught up, and no entry is ever lost. A block presented in cycle *n* at the tile with no queue ahead of
+has caught up, and no entry is ever lost.
+
+At the top each egress stream carries up to four entries a cycle for the four tiles that it merges, in
+whole tile beats. With that stream's sink ready in every cycle, the top never holds a tile of the stream
+while each of its four tiles leaves at most one entry (a group or a reply) in every block. This falls
+short of full rate for data that averages one group a block. Where the tiles of a stream bring close to
+four entries a cycle in beats that do not fit together, the top holds them, and each cycle of hold costs
+an ingress cycle. In fixed 16-block patterns of 16 and 15 groups on every tile, the top takes 60.24 and
+61.54 rows a cycle (``make top-rate``).
+
+A block presented in cycle *n* at the tile with no queue ahead of
 it gives its first departure at the tile egress in cycle *n* + 13. At the top a block at the ingress pins
 in cycle *m* reaches the tile pins in cycle *m* + 2, and an entry at the tile egress in cycle *n* reaches
 the top egress pins in cycle *n* + 4 at the earliest.

@@ -337,6 +337,15 @@ In the tile bench's workload run the peak workload leaves 0.562 groups a block, 
 entries a cycle per stream and below every figure of the table. The top bench's workload run reads
 64.000 rows per cycle. Both runs are those of the sign-off bench at commit 3167014.
 
+Data that averages one group a block is not carried at full rate. Beats that do not fit together leave
+slots empty, the tile skids hold 2 beats however few entries they carry, and each cycle in which a tile
+is held costs an ingress cycle. The top bench reads 64.000 rows a cycle when every tile leaves exactly one
+group in every block (run ``one_group``), but ``make top-rate`` reads 60.24 rows a cycle for the
+departures 0, 0, 0, 0, 3, 0, 4, 0, 0, 0, 7, 1, 1, 0, 0, 0 repeated on every tile at the same position, and
+61.54 for 0, 0, 0, 0, 1, 0, 0, 0, 7, 2, 0, 0, 5, 0, 0, 0 with tile *k* starting at position 9, 14, 1, 6,
+7, 11, 1 and 4. Both patterns keep the tile's rule, under which a tile alone never holds. Full rate there needs packs that split beats and buffers sized in entries rather than beats,
+which the design does not have.
+
 Skid sizes
 ~~~~~~~~~~
 

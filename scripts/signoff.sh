@@ -35,7 +35,7 @@ step "signoff agg_top" level agg_top
 
 # the project's own checks
 for target in scan-shift four-state scan-shift-top four-state-top scan-paths flat-timing layout-checks \
-  ir-instances handoff; do
+  ir-instances handoff top-rate; do
   step $target make $target
 done
 

@@ -47,6 +47,7 @@ without the port correction, and not yet run to its end with it. Open, with thei
 | flat timing | `make flat-timing` | fails on top-eco-17 with tile-final-5: the top's ingress into retime A misses hold by 16.76 ps at FF (as at sign-off), and top-to-tile hold by 11.95 ps at FF (`gen_tile[4].u_retime_tile` into `u_tile4`); setup passes (+5.63 ps at SS), tile-to-top hold passes (+6.21 ps at FF); top-eco-16 failed tile-to-top hold by 4.43 ps |
 | port registers from the mean | -27.8 ps to +68.6 ps at SS, 391 beyond 30 ps (-41.5 ps to +42.7 ps, 413) | output register heads of stream 1 late at every corner |
 | hold buffers | 10,166 against fewer than 4,000 (10,938) | ingress into retime A and the tiles' egress into the skids |
+| top throughput at one group a block | 60.24 and 61.54 rows a cycle for fixed patterns of 16 and 15 groups in 16 blocks (`make top-rate`), against 64 | the packs never split a beat and the tile skids hold 2 beats however few entries they carry, so slots stay empty and tiles are held |
 | shorts in release 1.0 | the top of top-eco-16 fails LVS with 2 supply shorts (`VDD` to `_01296_`, `VSS` to `_18022_`, each with two crossing nets) and routing with 9 shorts on M3 and M6; it cannot pass chip LVS | the M6 shorts are jogs of south-row crossings into the tiles (record `top-eco-17.rst`), the M3 shorts were not analysed; top-eco-17 has neither, but it is not the release |
 
 ## Targets
@@ -58,7 +59,7 @@ without the port correction, and not yet run to its end with it. Open, with thei
 | hold buffers, top | fewer than 4,000 | 10,166 in top-eco-17: 5,789 at the tree stage (top-cts-36), 1,662 at global route (top-grt-31) and 2,715 in the ECO, most of them at the ingress into retime A and the tiles' egress into the skids; top-eco-16 had 10,938 (open) | top-eco-17; classes from top-cts-27, record `top-global-route.rst` |
 | port registers from the mean | within 30 ps at every corner | on the extracted wires of top-eco-17 (`make top-clocks` with its SPEF): -27.8 ps to +68.6 ps at SS, 391 of 2,732 beyond 30 ps, -20.2 ps to +56.7 ps at TT (202) and -20.4 ps to +49.5 ps at FF (99), the late end at the output register heads of stream 1; sign-off's port-register skew fails at SS and TT (68.6 ps and 56.7 ps against 50 ps); top-eco-16: -41.5 ps to +42.7 ps at SS, 413 beyond (open) | top-eco-17 |
 | throughput, tile | 8 rows per cycle | 8.000 | sign-off bench of tile-final-5, `5649271` |
-| throughput, top | 64 rows per cycle | 64.000 | top bench workload run, `00dd0ef` |
+| throughput, top | 64 rows per cycle while the data averages one group a block or fewer | 64.000 in the workload run (0.553 groups a block) and with exactly one group in every block (run `one_group`); 60.24 and 61.54 rows a cycle for fixed patterns of 16 and 15 groups in 16 blocks (`make top-rate`, fails; open) | top bench, `cb5c593` |
 | latency, tile port to port | at most 18 cycles | 13 | sign-off bench of tile-final-5, `5649271` |
 | tile utilization | 52% | 51.87% (`make layout-checks`), 51.5% (sign-off cell area) | tile-final-5, `d646318` |
 | channels between tiles | at most 12 um | 11.394 um (`make layout-checks`) | top-eco-17 |
