@@ -155,6 +155,9 @@ top-eco-17, final                ``a592b17``  final        +5.6       0         
 top-eco-17, sign-off             ``a592b17``  sign-off     +5.6       0            -16.8      -         0       10,518 (own)
 top-patch-1 (trial)              see record   patch        +5.6       0            +2.0       -         0       10,518 (own)
 top-patch-2 (stopped)            ``c8e9f9d``  patch        -          -            -          -         -       -
+tile-final-6                     ``a293e0f``  final        +18.0      0            +1.3       0         0       6,482
+tile-final-6, sign-off           ``a293e0f``  sign-off     +18.0      0            +1.3       -         0       6,482
+top-place-32                     ``a293e0f``  placement    -12.7      -397.9       +23.8      -         -       8,687 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -221,11 +224,15 @@ Record                              What it decided
 ``top-eco-15.rst``                  the ECO's crossing nets and hold margins; the south-edge pins' clearance
 ``top-eco-16.rst``                  the trim of flavours on the ECO's wires; the reroute not kept; M6 over the tiles
 ``top-eco-17.rst``                  M7 capacity at global route; the new placement routed, its ECO and sign-off; the patch stage
+``assertion-control.rst``           the design's assertions held off from a shift to the next reset, in the benches
+``top-rate-1.rst``                  the top's rate at one group a block, listed as a miss
+``tile-final-6.rst``                the tile rebuilt from its sources, signed off again
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);
 its summary lines are in ``agg_tile-final-5-signoff.txt`` and its figures in ``signoff.csv``,
-written by that run with ``--record``. Earlier runs: tile-final-2 passed (``agg_tile-signoff.txt``)
+written by that run with ``--record``. Its rebuild tile-final-6 gives the same verdict and figures, with
+the bench's scan run (``agg_tile-final-6-signoff.txt``, record ``tile-final-6.rst``). Earlier runs: tile-final-2 passed (``agg_tile-signoff.txt``)
 at 55.3% utilization, and tile-final-3 missed one hold path (``agg_tile-final-3-signoff.txt``).
 Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per unit),
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the

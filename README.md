@@ -16,16 +16,17 @@ changed since top-route-12 (the south-edge pins' clearance in `a73d712`, the lif
 over the south row in `3a4e3fb`, the global route's M7 capacity in `a592b17`), and a patch stage now
 follows the trim, so such a rebuild gives other databases, as top-eco-17 below. The tile (`agg_tile`) is signed off: its whole sign-off run gives
 `SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87% utilization), and so does its run with
-`--release` (`runs/agg_tile-release-signoff.txt`). The top (`agg_top`) has a port row of cell rows
+`--release` (`runs/agg_tile-release-signoff.txt`). Rebuilt from the present sources as tile-final-6, it
+gives the same cells, slacks and verdict, with the bench's new scan run (`runs/agg_tile-final-6-signoff.txt`). The top (`agg_top`) has a port row of cell rows
 along the south edge for its port registers, clocked from a trunk of its own (record
 `runs/top-port-row.rst`). Its routed database is the ECO stage run on the routed database of
 top-route-12 (record `runs/top-eco-15.rst`), which repairs slew, setup and hold with new cells and
 routes the whole top again, followed by a trim stage that changes only threshold-voltage flavours on
 the ECO's wires (record `runs/top-eco-16.rst`). Its whole sign-off run with `--record` gives
 `SIGNOFF FAIL agg_top` (summary lines in `runs/agg_top-eco-16-signoff.txt`, figures in
-`runs/signoff.csv`): setup, hold and the port-register skew now pass, and so do the grid, the static
-drop and `make ir-instances`; slack and clocks failed in that run only through their pending rows,
-which are gone.
+`runs/signoff.csv`): setup, hold and the port-register skew pass, and so do the grid, the static
+drop and `make ir-instances`, but LVS finds two supply shorts and routing nine shorts on M3 and M6,
+so that database cannot pass chip LVS (open items below).
 
 The latest run of the top, top-eco-17, is made from the present sources (`a592b17`, where the global
 route gives M7 over the rows the tracks that its grid has) through the tree stage of top-cts-36, the
@@ -54,7 +55,7 @@ without the port correction, and not yet run to its end with it. Open, with thei
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271` |
+| clock at SS, tile | 1.0 GHz, slack >= 0 | setup +18.0 ps, hold +1.3 ps (FF), every mode and corner | sign-off of tile-final-5, `5649271`, and of its rebuild tile-final-6, `a293e0f` |
 | clock at SS, top | 1.0 GHz, slack >= 0 | sign-off of top-eco-17: setup +5.6 ps at SS (passes), hold -16.8 ps at FF at 862 endpoints, nearly all the ingress into retime A (open); its final stage read +5.6 ps and -8.3 ps; top-eco-16 passed with +1.6 ps and +1.5 ps | top-eco-17, `a592b17`, record `top-eco-17.rst`; top-eco-16, `e7ad9fd` |
 | hold buffers, top | fewer than 4,000 | 10,166 in top-eco-17: 5,789 at the tree stage (top-cts-36), 1,662 at global route (top-grt-31) and 2,715 in the ECO, most of them at the ingress into retime A and the tiles' egress into the skids; top-eco-16 had 10,938 (open) | top-eco-17; classes from top-cts-27, record `top-global-route.rst` |
 | port registers from the mean | within 30 ps at every corner | on the extracted wires of top-eco-17 (`make top-clocks` with its SPEF): -27.8 ps to +68.6 ps at SS, 391 of 2,732 beyond 30 ps, -20.2 ps to +56.7 ps at TT (202) and -20.4 ps to +49.5 ps at FF (99), the late end at the output register heads of stream 1; sign-off's port-register skew fails at SS and TT (68.6 ps and 56.7 ps against 50 ps); top-eco-16: -41.5 ps to +42.7 ps at SS, 413 beyond (open) | top-eco-17 |
@@ -71,8 +72,8 @@ without the port correction, and not yet run to its end with it. Open, with thei
 | cells, tile | 26,000 planned, 52,000 ceiling | 38,801 at synthesis, 40,892 routed | tile-final-5 |
 | cells, top's own logic | 15,000 planned, 30,000 ceiling | 29,696 at synthesis, 27,760 without its 1,936 buffers, 13,035 flops (with the output register and chain ends); 59,682 in the final stage of top-eco-17, of which 31,286 buffers (top-eco-16: 60,139 and 31,723) | top-synth-4, top-eco-17 |
 | DRC, LVS, routing, top | clean | sign-off of top-eco-17: no routing violation (the router's ECO round left one recheck marker, which sign-off does not find), LVS clean of shorts, DRC clean of every rule beyond a stock block's on the 341 windows drawn; top-eco-16 had 17 routing markers, 2 LVS shorts and 2 M5.AUX.3 markers | sign-off of top-eco-17, `a592b17`; top-eco-16, `e7ad9fd` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile passes, top passes with 1 survivor | signoff mutants, `133290f` and `00dd0ef` |
-| coverage | 90% lines and branches | tile and top pass, also in CI | signoff coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | tile passes with 1 survivor (review W3), top passes with 1 survivor (review W2), both with the scan runs | `signoff run --only coverage,mutants` at `bd9bad5` |
+| coverage | 90% lines and branches | tile and top pass, also in CI | `signoff run --only coverage,mutants` at `bd9bad5` |
 
 The project's own checks and where they stand (figures from the runs named above):
 
@@ -86,6 +87,7 @@ The project's own checks and where they stand (figures from the runs named above
 | SLVT, utilization, channels, pins, layers, spine | `make layout-checks` | 13 of 13 pass on tile-final-5 and the routed top of top-eco-17; widest spine cut 1,378 routed nets over 4,374 tracks (centre) |
 | floorplan of the placed top: tiles, channels, aspect, outline goal, pin order, port row | `make top-check` | passes on top-place-31 and top-place-30 (163,119 um2, 3,310 port registers all in the 12.96 um port row, 2,692 south pins in byte-lane order); fails on the placement of top-route-4, whose 2,200 port registers stand in the spine |
 | IR per instance at 1.25 times the power | `make ir-instances` | passes on top-eco-17: worst u_tile1 VSS 2.548% (top 1.899%, tile 0.649%), the top's own cells 2.659% (VDD) and 2.216% (VSS), at 1.25 times the workload's power (excerpt `runs/agg_top-eco-17-ir.txt`) |
+| egress packing rate of the top | `make top-rate` | fails at `a293e0f`: 64.000 rows a cycle with one group in every block, 60.240 and 61.538 for the two fixed patterns of 16 and 15 groups in 16 blocks |
 | hand-off views of both levels | `make handoff` | passes on top-eco-17 with tile-final-5 and on top-eco-16: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and each mode's SDC; on top-eco-16 the top's clock pin reaches its registers in 417.2 ps to 822.0 ps at SS and 273.3 ps to 504.8 ps at FF |
 
 No SDC limits the slew of clock paths, so there is no clock-slew script; sign-off holds the
