@@ -158,6 +158,9 @@ top-patch-2 (stopped)            ``c8e9f9d``  patch        -          -         
 tile-final-6                     ``a293e0f``  final        +18.0      0            +1.3       0         0       6,482
 tile-final-6, sign-off           ``a293e0f``  sign-off     +18.0      0            +1.3       -         0       6,482
 top-place-32                     ``a293e0f``  placement    -12.7      -397.9       +23.8      -         -       8,687 (own)
+top-cts-37                       ``a293e0f``  clock tree   -14.4      -127.5       -4.6       -         -       9,924 (own)
+top-grt-34                       ``a293e0f``  global route -13.9      -200.1       -3.5       0         -       10,183 (own)
+top-route-14 (running)           ``a293e0f``  detail route -          -            -          -         3,658   10,183 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -194,6 +197,7 @@ top-cts-36          5,789        not reached      5,035 endpoints at the tree st
 top-eco-16          5,647        732              as top-eco-15 (the trim adds none)
 top-grt-31          5,789        1,662            1,639 endpoints at global route, classes not read
 top-eco-17          5,789        1,662            2,715 in the ECO at 2,762 endpoints (10,166 in all); top-patch-1 adds 65
+top-grt-34          5,789        1,374            1,356 endpoints at global route (top-cts-37 as top-cts-36), classes not read
 =================== ============ ================ ====================================================
 
 Records
@@ -227,6 +231,7 @@ Record                              What it decided
 ``assertion-control.rst``           the design's assertions held off from a shift to the next reset, in the benches
 ``top-rate-1.rst``                  the top's rate at one group a block, listed as a miss
 ``tile-final-6.rst``                the tile rebuilt from its sources, signed off again
+``top-eco-18.rst``                  the top rebuilt from its sources to the detailed route; the heads' late clock
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);

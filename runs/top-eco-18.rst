@@ -1,0 +1,68 @@
+Top rebuild, top-eco-18
+=======================
+
+The build folder of the earlier runs was not kept, so the top was built again from the present
+sources (``a293e0f``) on the views of tile-final-6, by ``make`` one stage at a time: 8 threads from
+synthesis through the global route, 12 for the detailed route and the ECO, as for top-eco-17.
+
+============ ======================================= =================================================== ======
+Stage        top-eco-17 (a592b17)                    This run (a293e0f)                                  Time
+============ ======================================= =================================================== ======
+synthesis    29,547 cells                            29,547 cells, 13,035 flops                          2 min
+placement    -12.7, -397.9, +23.8; 8,687 um2         top-place-32, the same                              23 min
+clock tree   -14.4, -127.5, -4.6; 9,924 um2          top-cts-37, the same, 5,789 hold buffers            12 min
+global route -25.4, -990.6, +2.5; 1,662 hold buffers top-grt-34, -13.9, -200.1, -3.5; 1,374 hold buffers 29 min
+============ ======================================= =================================================== ======
+
+Slacks are setup WNS, setup TNS and hold WNS in ps, the worse of SS and FF. Both global routes end
+with no overflow. Synthesis, placement and the
+tree repeat top-eco-17's runs, but the global route does not: top-grt-34 repairs setup further and
+leaves 3.5 ps of hold at the end of its stage, where top-grt-31 left none, and its wires are longer
+(1,602,906 um against 1,574,175 um). Its scripts and constraints are those of top-grt-31, and its tree
+gives the same figures, so the difference lies in something that the summary figures do not show,
+which was not looked for.
+
+::
+
+   bulk hold: 1356 endpoints within their margins (5 ps, ), 1374 buffers, 10 cut short by setup
+   worst slack max -13.9
+   worst slack min -3.5
+
+The detailed route (top-route-14) is slower on this machine than top-route-13 was: its first round took
+41 minutes on 12 threads, where top-route-13 took 59 minutes for all its rounds. Its first three rounds
+left nearly the same counts:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23792.
+   [INFO DRT-0267] cpu time = 07:22:58, elapsed time = 00:41:08, memory = 17331.36 (MB), peak = 20447.25 (MB)
+   [INFO DRT-0199]   Number of violations = 4633.
+   [INFO DRT-0199]   Number of violations = 3658.
+
+(top-route-13: 23,827, 4,610 and 3,878.) The route was still running when this record was written,
+and the ECO, trim, patch and final stage have not been run on it, so the patch stage as committed
+has still not been run to its end, and no database of this run has been through sign-off.
+
+The port-register skew
+----------------------
+
+Sign-off of top-eco-17 failed the port-register skew at SS and TT at the output register heads of
+stream 1. On the tree of top-cts-37 with placement estimates at SS, the heads already sit late:
+
+=============================================== ====== ================================= ========
+Registers                                       Count  From the mean of 13,035 (ps)       Median
+=============================================== ====== ================================= ========
+``gen_stream[0].u_output_register.head_data``   272    -1.9 to +45.8                      +14.4
+``gen_stream[1].u_output_register.head_data``   272    -0.4 to +36.3                      +18.6
+``gen_stream[0].u_output_register.spare*``      273    -8.9 to +21.4                      +4.2
+``gen_stream[1].u_output_register.spare*``      273    -4.6 to +13.3                      +6.2
+=============================================== ====== ================================= ========
+
+The latest head of each stream hangs behind a leaf buffer of the port row's trunk and a line of 8 or 9
+BUFx2 balance buffers of about 20 ps each (``clock_balance_*``), so a step of that line is worth
+more than the distance of the heads from the 30 ps window. On the global route of top-grt-34, with
+its estimated wires, the heads of stream 0 lie from -9.6 ps to +42.9 ps of the mean (median +2.1) and
+those of stream 1 from -8.4 ps to +25.0 ps (median +3.2). At sign-off of top-eco-17, on extracted
+wires, the heads of stream 1 reached +68.6 ps. If the two trees are alike, which was not checked,
+the routed clock wires of the port row add about 40 ps to those heads over the estimate. Which wires
+those are was not read, and shortening the lines by a step was not tried.

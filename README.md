@@ -37,8 +37,17 @@ violation, no LVS short and no DRC marker beyond a stock block's, and brings the
 pins to 8, but hold fails at the fast corner, because the flow's stages count the ingress budget at
 FF from another register than sign-off does, and the port-register skew fails at SS and TT. A patch
 stage that repairs those hold ends on the routed database is committed (`c8e9f9d`), tried once
-without the port correction, and not yet run to its end with it. Open, with their figures and causes in
-`signoff/pending`:
+without the port correction, and not yet run to its end with it.
+
+The build folder of those runs is gone, so both levels are being built again from the present
+sources (`a293e0f`). The tile's rebuild, tile-final-6, repeats tile-final-5 and is signed off. The top's
+placement (top-place-32) and tree (top-cts-37) repeat top-place-31 and top-cts-36 figure for figure,
+and its global route (top-grt-34) ends with no overflow at -13.9 ps of setup and -3.5 ps of hold with
+1,374 hold buffers, against -25.4 ps, +2.5 ps and 1,662 in top-grt-31 (record `runs/top-eco-18.rst`).
+Its detailed route (top-route-14, 12 threads) had run three rounds (23,792, 4,633 and 3,658
+violations, against 23,827, 4,610 and 3,878 in top-route-13) when this was written, and the ECO, trim,
+patch and final stage have not been run on it. No database of the top made since top-eco-17 has been through sign-off, and the figures
+below are still those of top-eco-17. Open, with their figures and causes in `signoff/pending`:
 
 | Item | Figure in top-eco-17 (top-eco-16) | Cause |
 |---|---|---|
