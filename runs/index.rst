@@ -160,7 +160,7 @@ tile-final-6, sign-off           ``a293e0f``  sign-off     +18.0      0         
 top-place-32                     ``a293e0f``  placement    -12.7      -397.9       +23.8      -         -       8,687 (own)
 top-cts-37                       ``a293e0f``  clock tree   -14.4      -127.5       -4.6       -         -       9,924 (own)
 top-grt-34                       ``a293e0f``  global route -13.9      -200.1       -3.5       0         -       10,183 (own)
-top-route-14 (running)           ``a293e0f``  detail route -          -            -          -         3,658   10,183 (own)
+top-route-14                     ``a293e0f``  detail route -          -            -          -         17      10,183 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -231,7 +231,7 @@ Record                              What it decided
 ``assertion-control.rst``           the design's assertions held off from a shift to the next reset, in the benches
 ``top-rate-1.rst``                  the top's rate at one group a block, listed as a miss
 ``tile-final-6.rst``                the tile rebuilt from its sources, signed off again
-``top-eco-18.rst``                  the top rebuilt from its sources to the detailed route; the heads' late clock
+``top-eco-18.rst``                  the top rebuilt from its sources to the detailed route; the port row late on extracted wires
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);

@@ -28,9 +28,9 @@ which was not looked for.
    worst slack max -13.9
    worst slack min -3.5
 
-The detailed route (top-route-14) is slower on this machine than top-route-13 was: its first round took
-41 minutes on 12 threads, where top-route-13 took 59 minutes for all its rounds. Its first three rounds
-left nearly the same counts:
+The detailed route (top-route-14) is slower on this machine than top-route-13 was: it took 2 h 4 min
+on 12 threads, where top-route-13 took 59 minutes, and it ended after its eight rounds with 17
+violations, where top-route-13 ended with 2:
 
 ::
 
@@ -38,10 +38,16 @@ left nearly the same counts:
    [INFO DRT-0267] cpu time = 07:22:58, elapsed time = 00:41:08, memory = 17331.36 (MB), peak = 20447.25 (MB)
    [INFO DRT-0199]   Number of violations = 4633.
    [INFO DRT-0199]   Number of violations = 3658.
+   [INFO DRT-0199]   Number of violations = 292.
+   [INFO DRT-0199]   Number of violations = 44.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0267] cpu time = 21:10:35, elapsed time = 02:04:24, memory = 17441.23 (MB), peak = 21670.88 (MB)
 
-(top-route-13: 23,827, 4,610 and 3,878.) The route was still running when this record was written,
-and the ECO, trim, patch and final stage have not been run on it, so the patch stage as committed
-has still not been run to its end, and no database of this run has been through sign-off.
+The ECO, which routes the whole top again, was started on it; the trim, the patch and the final
+stage had not been run when this record was written, so the patch stage as committed has still not
+been run to its end, and no database of this run has been through sign-off.
 
 The port-register skew
 ----------------------
@@ -66,3 +72,29 @@ those of stream 1 from -8.4 ps to +25.0 ps (median +3.2). At sign-off of top-eco
 wires, the heads of stream 1 reached +68.6 ps. If the two trees are alike, which was not checked,
 the routed clock wires of the port row add about 40 ps to those heads over the estimate. Which wires
 those are was not read, and shortening the lines by a step was not tried.
+
+On the route's own extraction (``route.spef``) at SS the whole port row sits later than the plan
+puts it. The mean arrival of the 13,035 registers is 661.9 ps there, against 704.8 ps on the global
+route's estimates, while the port row's arrivals move much less:
+
+=============================================== ====== ================================= ========
+Registers (route extraction, SS)                Count  From the mean (ps)                 Median
+=============================================== ====== ================================= ========
+``gen_stream[0].u_output_register.head_data``   272    +16.0 to +72.8                     +33.0
+``gen_stream[1].u_output_register.head_data``   272    +21.7 to +51.7                     +34.0
+``gen_stream[0].u_output_register.spare*``      273    +22.4 to +46.5                     +30.8
+``gen_stream[1].u_output_register.spare*``      273    +18.5 to +47.7                     +29.8
+``gen_tile[0].u_retime_pin.block_stored``       265    -13.4 to +24.3                     -4.4
+``gen_tile[5].u_retime_pin.block_stored``       265    -4.3 to +23.0                      +4.1
+``gen_tile[6].u_retime_pin.block_stored``       265    -13.5 to +23.2                     -2.1
+``gen_tile[2].u_retime_tile.block_stored``      265    -2.3 to +3.9                       +2.1
+=============================================== ====== ================================= ========
+
+The balance on global-route wires (``clock_route_balance_*``) added 4 or 5 more BUFx2 to the heads'
+lines, so the latest heads now sit behind 9 or 10 of them. The plan puts the output registers at the
+mean and retime A 30 ps ahead of it; on the extracted wires both sit about 30 ps later. That offset
+would account for the port-register skew that failed at SS and TT in top-eco-17, and it also makes
+every ingress hold path into retime A about that much harder, which is where top-eco-17's hold
+failed and where most of the hold buffers go. It suggests balancing the port row again on the
+route's extraction, a step of about 18 ps off each port-row line, before the ECO's hold repair. That
+was not tried, and its cost in setup (``egr_ready`` into the heads) and in output hold was not read.

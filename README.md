@@ -44,9 +44,11 @@ sources (`a293e0f`). The tile's rebuild, tile-final-6, repeats tile-final-5 and 
 placement (top-place-32) and tree (top-cts-37) repeat top-place-31 and top-cts-36 figure for figure,
 and its global route (top-grt-34) ends with no overflow at -13.9 ps of setup and -3.5 ps of hold with
 1,374 hold buffers, against -25.4 ps, +2.5 ps and 1,662 in top-grt-31 (record `runs/top-eco-18.rst`).
-Its detailed route (top-route-14, 12 threads) had run three rounds (23,792, 4,633 and 3,658
-violations, against 23,827, 4,610 and 3,878 in top-route-13) when this was written, and the ECO, trim,
-patch and final stage have not been run on it. No database of the top made since top-eco-17 has been through sign-off, and the figures
+Its detailed route (top-route-14, 12 threads, 2 h 4 min) ended with 17 violations (top-route-13: 2),
+and the ECO, trim, patch and final stage had not been run on it when this was written. On the route's
+extraction at SS the port row's output registers sit about 30 ps after the mean (heads up to +72.8 ps)
+and retime A at the mean, about 30 ps later than the plan puts them, which would account for both the
+port-register skew and the ingress hold that failed in top-eco-17 (record `runs/top-eco-18.rst`). No database of the top made since top-eco-17 has been through sign-off, and the figures
 below are still those of top-eco-17. Open, with their figures and causes in `signoff/pending`:
 
 | Item | Figure in top-eco-17 (top-eco-16) | Cause |
