@@ -97,4 +97,21 @@ would account for the port-register skew that failed at SS and TT in top-eco-17,
 every ingress hold path into retime A about that much harder, which is where top-eco-17's hold
 failed and where most of the hold buffers go. It suggests balancing the port row again on the
 route's extraction, a step of about 18 ps off each port-row line, before the ECO's hold repair. That
-was not tried, and its cost in setup (``egr_ready`` into the heads) and in output hold was not read.
+was not tried. The route's extraction with SS and FF loaded, before the ECO's repairs, gives the
+margins that such a step would trade (worst of either corner):
+
+=================================== ============== ============== =======================================
+Paths                               Setup (ps)     Hold (ps)      A step earlier at the port row
+=================================== ============== ============== =======================================
+input ports into retime A           +158.0         -9.8           hold gains, setup loses about 18 ps
+retime A into any register          +218.8         -1.9           a scan link within retime A, unchanged
+``egr_ready`` into the heads        +10.3          +12.8          setup loses, hold gains about 18 ps
+any register into the heads         +10.3          -34.8          setup loses, hold gains about 18 ps
+output registers into outputs       +271.5         +33.8          hold loses, setup gains about 18 ps
+=================================== ============== ============== =======================================
+
+A step off retime A's lines gains the ingress hold, while the hold of retime A into retime B, which
+it shortens, was not read. A step off the heads' lines would put ``egr_ready`` into the heads about
+8 ps short of setup, so the heads need a faster path from ``egr_ready`` first.
+The worst hold into the output registers (-34.8 ps) is the output buffer into a spare entry, which
+the ECO repairs.
