@@ -105,13 +105,14 @@ Paths                               Setup (ps)     Hold (ps)      A step earlier
 =================================== ============== ============== =======================================
 input ports into retime A           +158.0         -9.8           hold gains, setup loses about 18 ps
 retime A into any register          +218.8         -1.9           a scan link within retime A, unchanged
+retime A into retime B              +218.8         +35.1          hold loses, setup gains about 18 ps
 ``egr_ready`` into the heads        +10.3          +12.8          setup loses, hold gains about 18 ps
 any register into the heads         +10.3          -34.8          setup loses, hold gains about 18 ps
 output registers into outputs       +271.5         +33.8          hold loses, setup gains about 18 ps
 =================================== ============== ============== =======================================
 
-A step off retime A's lines gains the ingress hold, while the hold of retime A into retime B, which
-it shortens, was not read. A step off the heads' lines would put ``egr_ready`` into the heads about
+A step off retime A's lines gains the ingress hold and leaves retime A into retime B about 17 ps of
+hold. A step off the heads' lines would put ``egr_ready`` into the heads about
 8 ps short of setup, so the heads need a faster path from ``egr_ready`` first.
 The worst hold into the output registers (-34.8 ps) is the output buffer into a spare entry, which
 the ECO repairs.
