@@ -39,8 +39,9 @@ FF from another register than sign-off does, and the port-register skew fails at
 stage that repairs those hold ends on the routed database is committed (`c8e9f9d`), tried once
 without the port correction, and not yet run to its end with it.
 
-The build folder of those runs is gone, so both levels are being built again from the present
-sources (`a293e0f`). The tile's rebuild, tile-final-6, repeats tile-final-5 and is signed off. The top's
+The build folder of those runs is gone, and with it the databases of release 1.0 and of top-eco-17,
+which have not been made again. Both levels are being built again from the present sources
+(`a293e0f`). The tile's rebuild, tile-final-6, repeats tile-final-5 and is signed off. The top's
 placement (top-place-32) and tree (top-cts-37) repeat top-place-31 and top-cts-36 figure for figure,
 and its global route (top-grt-34) ends with no overflow at -13.9 ps of setup and -3.5 ps of hold with
 1,374 hold buffers, against -25.4 ps, +2.5 ps and 1,662 in top-grt-31 (record `runs/top-eco-18.rst`).
