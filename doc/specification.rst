@@ -550,15 +550,22 @@ hold end's leaf goes one flavour faster, or else the start's leaf one flavour sl
 incremental update after a flavour swap can leave a wrong worst slack, so each round ends with a
 full update (record top-eco-16).
 
-A patch stage then mends the hold ends that the ECO's full route and the trim leave short, on the
-trim's database and the ECO's extraction. Each end short of 2 ps gets a chain of hold buffers at its
+A patch stage then works on the trim's database and the ECO's extraction. The balance stages set
+the port row's delay lines on global-route estimates, which put the top's registers about 43 ps
+later than the route's own extraction does, while the port row's short lines move little, so the
+output register heads came out up to 73 ps after the mean at SS (record top-eco-18). Where a port
+register lies more than 35 ps after the mean at SS, the patch bypasses the delay buffers of its
+clock line, nearest the register first, one buffer (about 18 ps) at a time, while every register
+behind that buffer keeps 10 ps of setup. The driver of each net that still has more than 310 ps of
+slew after the trim goes one drive strength up. It then mends the hold ends that the ECO's full
+route and the trim leave short. Each end short of 2 ps gets a chain of hold buffers at its
 data pin, or, where that pin's setup slack has no room, at the last pin along the hold path that has
 (a head of the output register takes ``egr_ready`` at its data pin). Paths from an input port are
 repaired to 2 ps plus the difference between the flow's port reference and sign-off's. The flow's
 stages load SS and FF together, and the SDC's helper then counts the port budgets from the register
 nearest the mean at both corners at once, while sign-off, one corner a session, takes the register
-nearest each corner's own mean (11.4 ps earlier at FF in top-eco-17). Only the nets that the chains
-cut lose their wires and are routed again, and a net named by a pin without an access point
+nearest each corner's own mean (11.4 ps earlier at FF in top-eco-17). Only the nets that the bypasses,
+the stronger drivers and the chains change lose their wires and are routed again, and a net named by a pin without an access point
 (``DRT-1231``) loses its wires too before the route runs again (record top-eco-17).
 
 Floorplan

@@ -65,6 +65,18 @@ proc port_reference_offset {clock} {
   return $worst
 }
 
+# the cells as routed, so that legalisation moves only new and resized cells
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts $inst [$inst getPlacementStatus]
+}
+
+source [file dirname [info script]]/top_grt_layers.tcl
+global_route -start_incremental -allow_congestion
+
+source [file dirname [info script]]/top_port_skew.tcl
+source [file dirname [info script]]/top_slew.tcl
+
 # hold ends that the ECO's full route left short
 # The ECO repairs hold before its full route, which moved the ingress into retime A by up to 12 ps
 # and the output buffer into the heads by up to 23 ps, and the trim's swaps then left 47 ends below
@@ -141,15 +153,10 @@ foreach end $short_ends {
   lappend chains [list $chosen $count]
 }
 
-# the cells as routed, so that legalisation moves only the new buffers
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts $inst [$inst getPlacementStatus]
-}
-
-source [file dirname [info script]]/top_grt_layers.tcl
-global_route -start_incremental -allow_congestion
 set cut_nets [dict create]
+foreach net [concat $skew_nets $slew_nets] {
+  dict set cut_nets $net 1
+}
 set buffers 0
 foreach chain $chains {
   lassign $chain pin count
@@ -167,7 +174,7 @@ puts "patch: [llength $short_ends] ends within $margin ps ([format %.1f $port_ma
 
 set locked_insts {}
 foreach inst [$block getInsts] {
-  if {[dict exists $old_insts $inst] && [dict get $old_insts $inst] eq "PLACED"} {
+  if {[dict exists $old_insts $inst] && [dict get $old_insts $inst] eq "PLACED" && ![dict exists $slew_drivers $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked_insts $inst
   }

@@ -65,7 +65,7 @@ TOP_INPUTS_eco = scripts/top_setup.tcl scripts/top_eco.tcl scripts/top_flavours.
 TOP_INPUTS_trim = scripts/top_setup.tcl scripts/top_trim.tcl scripts/top_flavours.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_SETTINGS_patch = TOP_ROUTE_ITERATIONS
-TOP_INPUTS_patch = scripts/top_setup.tcl scripts/top_patch.tcl scripts/top_hold.tcl scripts/top_grt_layers.tcl scripts/top_guides.tcl \
+TOP_INPUTS_patch = scripts/top_setup.tcl scripts/top_patch.tcl scripts/top_port_skew.tcl scripts/top_slew.tcl scripts/top_hold.tcl scripts/top_grt_layers.tcl scripts/top_guides.tcl \
   constraints/agg_top.sdc $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
 TOP_INPUTS_final = scripts/top_setup.tcl scripts/top_final.tcl scripts/top_cells.tcl constraints/agg_top.sdc \
   $(foreach corner,SS FF,$(TILE_VIEWS)/agg_tile_$(corner).lib)
@@ -123,7 +123,8 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call top_stamp,eco)
 $(TOP_DIR)/trim.odb: $(TOP_DIR)/eco.odb $(call top_stamp,trim)
 	$(call top_stage,top_trim,TOP_CORNERS="SS FF")
 
-# hold buffers for the ends that the ECO's full route left short, with only their nets routed again
+# late port register clocks, drivers over the slew limit and the hold ends that the ECO's full
+# route left short, with only the nets that change routed again
 $(TOP_DIR)/patch.odb: $(TOP_DIR)/trim.odb $(call top_stamp,patch)
 	$(call top_stage,top_patch,TOP_CORNERS="SS FF" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
