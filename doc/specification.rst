@@ -564,9 +564,10 @@ data pin, or, where that pin's setup slack has no room, at the last pin along th
 repaired to 2 ps plus the difference between the flow's port reference and sign-off's. The flow's
 stages load SS and FF together, and the SDC's helper then counts the port budgets from the register
 nearest the mean at both corners at once, while sign-off, one corner a session, takes the register
-nearest each corner's own mean (11.4 ps earlier at FF in top-eco-17). Only the nets that the bypasses,
-the stronger drivers and the chains change lose their wires and are routed again, and a net named by a pin without an access point
-(``DRT-1231``) loses its wires too before the route runs again (record top-eco-17).
+nearest each corner's own mean (11.4 ps earlier at FF in top-eco-17). Every net's wires are then taken off
+and the whole top is routed again within its guides, as in the ECO, because the router run over
+the ECO's wires with only the changed nets taken up stopped on a pin without an access point
+(``DRT-1231``) of an untouched net (record top-eco-18).
 
 Floorplan
 ---------

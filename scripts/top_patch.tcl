@@ -80,11 +80,10 @@ source [file dirname [info script]]/top_slew.tcl
 # hold ends that the ECO's full route left short
 # The ECO repairs hold before its full route, which moved the ingress into retime A by up to 12 ps
 # and the output buffer into the heads by up to 23 ps, and the trim's swaps then left 47 ends below
-# zero at FF (top-eco-17). Each end short of the margin gets a chain of hold buffers here, and only
-# the nets that the chains cut are routed again. The chain goes at the data pin where its setup
-# slack allows it, else at the last pin along the hold path that does: a head's data pin also takes
-# egr_ready, with 64 ps of setup to spare, while the output buffer's branch into the head's last
-# AO22 has 390 ps.
+# zero at FF (top-eco-17). Each end short of the margin gets a chain of hold buffers here. The
+# chain goes at the data pin where its setup slack allows it, else at the last pin along the hold
+# path that does: a head's data pin also takes egr_ready, with 64 ps of setup to spare, while the
+# output buffer's branch into the head's last AO22 has 390 ps.
 # Paths from an input port get the difference between the flow's port reference and sign-off's on
 # top of the margin.
 source [file dirname [info script]]/top_hold.tcl
@@ -153,15 +152,10 @@ foreach end $short_ends {
   lappend chains [list $chosen $count]
 }
 
-set cut_nets [dict create]
-foreach net [concat $skew_nets $slew_nets] {
-  dict set cut_nets $net 1
-}
 set buffers 0
 foreach chain $chains {
   lassign $chain pin count
   set db_pin [sta::sta_to_db_pin $pin]
-  dict set cut_nets [$db_pin getNet] 1
   lassign [$db_pin getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $count} {incr index} {
@@ -185,9 +179,15 @@ foreach inst $locked_insts {
 }
 global_route -end_incremental -allow_congestion -verbose
 
-# route only the cut nets and the chains
-# A net keeps its wires unless a chain cut it, and then loses them whole.
-foreach net [dict keys $cut_nets] {
+# route
+# The router run over the ECO's wires, with only the changed nets taken up, stopped with DRT-1231 (a
+# pin without access point) on a scan enable pin of an untouched net at 70% of its first round
+# (top-eco-18), as in top-eco-11 and the reroute trial of top-eco-16. Every net's wires are
+# therefore taken off and the whole top is routed again within its guides, as in the ECO.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -196,36 +196,10 @@ foreach net [dict keys $cut_nets] {
 source [file dirname [info script]]/top_guides.tcl
 drop_m8_pin_guides
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the patch did not
-# touch. That net then loses its wires too and the route is run again.
-set attempt 0
-while {[catch {detailed_route -output_drc $reports/patch_drc.rpt -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1} message]} {
-  incr attempt
-  if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
-    error "patch route: $message"
-  }
-  set again 0
-  foreach {match inst_name term_name} [regexp -all -inline {([^\s/]+)/([A-Za-z0-9_]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr again
-    }
-  }
-  puts "patch route: DRT-1231, $again more nets taken up, attempt [expr {$attempt + 1}]"
-  if {$again == 0} {
-    error "patch route: no net found in $message"
-  }
-}
+detailed_route -output_drc $reports/patch_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 
+# the database goes out before the extraction, which would drop the router's patches
 write_db $::env(TOP_BUILD)/patch.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(TOP_BUILD)/patch.spef

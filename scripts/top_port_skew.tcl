@@ -5,7 +5,7 @@
 # Sign-off holds every port register within 50 ps of the mean at each corner. Here the lowest
 # delay buffers of a late register's line are bypassed, one at a time, until its latest port
 # register stands within the window, as long as the setup slack into every register behind that
-# buffer keeps the floor. The buffer's loads join its input net, which is routed again.
+# buffer keeps the floor. The buffer's loads join its input net.
 set skew_window 35.0
 set skew_setup_floor 10.0
 set skew_buffer_pattern {^(clock_balance|clock_route_balance|egress_skew_buffer)}

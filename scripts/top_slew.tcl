@@ -2,7 +2,7 @@
 # The trim takes such a driver one flavour faster, and the pins that stay over the limit after it
 # (top-eco-17: 8 at SS, up to 355.7 ps, the inputs of placement buffers, AO22 cells and a retime B
 # register) get the next drive strength of the same cell here. The wider cell is legalised with
-# the patch's buffers and its nets are routed again.
+# the patch's buffers.
 set slew_limit 310.0
 
 proc slew_stronger {master} {

@@ -124,7 +124,7 @@ $(TOP_DIR)/trim.odb: $(TOP_DIR)/eco.odb $(call top_stamp,trim)
 	$(call top_stage,top_trim,TOP_CORNERS="SS FF")
 
 # late port register clocks, drivers over the slew limit and the hold ends that the ECO's full
-# route left short, with only the nets that change routed again
+# route left short, then the whole top routed again
 $(TOP_DIR)/patch.odb: $(TOP_DIR)/trim.odb $(call top_stamp,patch)
 	$(call top_stage,top_patch,TOP_CORNERS="SS FF" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
