@@ -161,6 +161,9 @@ top-place-32                     ``a293e0f``  placement    -12.7      -397.9    
 top-cts-37                       ``a293e0f``  clock tree   -14.4      -127.5       -4.6       -         -       9,924 (own)
 top-grt-34                       ``a293e0f``  global route -13.9      -200.1       -3.5       0         -       10,183 (own)
 top-route-14                     ``a293e0f``  detail route -          -            -          -         17      10,183 (own)
+top-eco-18                       ``a293e0f``  ECO          -7.6       -25.6        -7.5       -         2       -
+top-eco-18, trim                 ``a293e0f``  trim         +9.9       0            -5.7       -         2       -
+top-patch-3 (stopped)            ``67636c8``  patch        -          -            -          -         -       -
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -198,6 +201,7 @@ top-eco-16          5,647        732              as top-eco-15 (the trim adds n
 top-grt-31          5,789        1,662            1,639 endpoints at global route, classes not read
 top-eco-17          5,789        1,662            2,715 in the ECO at 2,762 endpoints (10,166 in all); top-patch-1 adds 65
 top-grt-34          5,789        1,374            1,356 endpoints at global route (top-cts-37 as top-cts-36), classes not read
+top-eco-18          5,789        1,374            2,658 in the ECO at 2,717 endpoints; top-patch-3 adds 1,061 (stopped)
 =================== ============ ================ ====================================================
 
 Records
@@ -231,7 +235,7 @@ Record                              What it decided
 ``assertion-control.rst``           the design's assertions held off from a shift to the next reset, in the benches
 ``top-rate-1.rst``                  the top's rate at one group a block, listed as a miss
 ``tile-final-6.rst``                the tile rebuilt from its sources, signed off again
-``top-eco-18.rst``                  the top rebuilt from its sources to the detailed route; the port row late on extracted wires
+``top-eco-18.rst``                  the top rebuilt from its sources; the port row late on extracted wires; the patch's full route
 =================================== ==========================================================
 
 The sign-off run of tile-final-5 gives ``SIGNOFF PASS agg_tile`` (record ``tile-final-5.rst``);

@@ -45,9 +45,57 @@ violations, where top-route-13 ended with 2:
    [INFO DRT-0199]   Number of violations = 17.
    [INFO DRT-0267] cpu time = 21:10:35, elapsed time = 02:04:24, memory = 17441.23 (MB), peak = 21670.88 (MB)
 
-The ECO, which routes the whole top again, was started on it; the trim, the patch and the final
-stage had not been run when this record was written, so the patch stage as committed has still not
-been run to its end, and no database of this run has been through sign-off.
+The ECO, the trim and the patch
+-------------------------------
+
+The ECO (``make top-eco``, 12 threads, 2 h 0 min) read the route's extraction at -56.0 ps of setup
+and -42.3 ps of hold. It gave 253 cells a faster flavour and 1,090 a slower one, took 9 crossing
+drivers up to BUFx12f, inserted 184 buffers for slew and capacitance, clocked no head later, and put
+2,658 hold buffers at 2,717 endpoints (69 cut short by setup), 2,864 cells new or resized in all. Its
+full route ended after eight rounds with 2 violations, at a peak of 30.7 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23925.
+   [INFO DRT-0199]   Number of violations = 4682.
+   [INFO DRT-0199]   Number of violations = 3729.
+   [INFO DRT-0199]   Number of violations = 303.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 2.
+
+   violation type: Metal Spacing
+           srcs: net:scan_enable_1_48322516 net:VSS
+           bbox = (493.9020, 10.2760) - (493.9120, 10.2770) on Layer M3
+   violation type: Short
+           srcs: net:VDD net:hold_chain_net264641787
+           bbox = (345.7440, 134.7130) - (345.7620, 134.7470) on Layer M3
+
+The second is a supply short, so the ECO's database alone cannot be the release. On its own
+extraction the ECO read -7.6 ps of setup (TNS -25.6 ps) and -7.5 ps of hold. The trim (5 min) took 78
+drivers one flavour faster for slew, 178 cells a flavour slower for hold and 21 leaf buffers, and
+ended at +9.9 ps of setup, -5.7 ps of hold and 11 pins over the slew limit (43 before it); it slowed
+no balance buffer, since no port register lay more than 30 ps before the mean.
+
+The first run of the patch stage with its new port-row and slew steps (top-patch-3, ``67636c8``)
+read the port registers from -25.3 ps to +72.2 ps of the mean at SS (283 beyond 35 ps), bypassed
+45 delay buffers, which left them from -25.0 ps to +45.4 ps (97 beyond 35 ps, 91 lines held by the
+setup floor), took 37 drivers one drive strength up (74 pins over 310 ps, one driver at the
+strongest already) and put 1,061 hold buffers at 1,061 pins, with 20.7 ps of margin on paths from
+input ports (the flow's port reference is 11.6 ps later than sign-off's at SS and 18.7 ps at FF).
+Its router, run over the ECO's wires with only the changed nets taken up, stopped at 70% of the
+first round, after 31 minutes:
+
+::
+
+   [ERROR DRT-1231] Pin gen_tile\[3\].u_retime_tile.block_stored\[200\]$_DFF_P_/SE does not have access point
+   patch route: DRT-1231, 0 more nets taken up, attempt 2
+
+The pin's net (``scan_enable_1_60622639``) was not one that the patch changed, and its wires were
+already gone from the database when the stage looked for them, so its retry had nothing to take up.
+This is the failure that made the ECO take every wire off (top-eco-13). The patch now does the same
+after its repairs and routes the whole top again (``2f94e08``), run as top-patch-4 on 14 threads.
 
 The port-register skew
 ----------------------
@@ -96,8 +144,8 @@ mean and retime A 30 ps ahead of it; on the extracted wires both sit about 30 ps
 would account for the port-register skew that failed at SS and TT in top-eco-17, and it also makes
 every ingress hold path into retime A about that much harder, which is where top-eco-17's hold
 failed and where most of the hold buffers go. It suggests balancing the port row again on the
-route's extraction, a step of about 18 ps off each port-row line, before the ECO's hold repair. That
-was not tried. The route's extraction with SS and FF loaded, before the ECO's repairs, gives the
+route's extraction, a step of about 18 ps off each port-row line. The patch stage now takes such
+steps off the lines of the late registers (above). The route's extraction with SS and FF loaded, before the ECO's repairs, gives the
 margins that such a step would trade (worst of either corner):
 
 =================================== ============== ============== =======================================
