@@ -164,6 +164,7 @@ top-route-14                     ``a293e0f``  detail route -          -         
 top-eco-18                       ``a293e0f``  ECO          -7.6       -25.6        -7.5       -         2       -
 top-eco-18, trim                 ``a293e0f``  trim         +9.9       0            -5.7       -         2       -
 top-patch-3 (stopped)            ``67636c8``  patch        -          -            -          -         -       -
+top-patch-4                      ``2f94e08``  patch        +10.6      0            -3.5       -         106     -
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them

@@ -97,6 +97,39 @@ already gone from the database when the stage looked for them, so its retry had 
 This is the failure that made the ECO take every wire off (top-eco-13). The patch now does the same
 after its repairs and routes the whole top again (``2f94e08``), run as top-patch-4 on 14 threads.
 
+top-patch-4 (``2f94e08``, 14 threads, 1 h 44 min) made the same repairs, and its full route took
+1 h 38 min at a peak of 24.8 GB but ended after eight rounds with 106 violations (48 metal spacing,
+55 shorts, 3 rect only), all in the port row, where the ECO's route had ended with 2:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 24169.
+   [INFO DRT-0199]   Number of violations = 4688.
+   [INFO DRT-0199]   Number of violations = 3977.
+   [INFO DRT-0199]   Number of violations = 398.
+   [INFO DRT-0199]   Number of violations = 142.
+   [INFO DRT-0199]   Number of violations = 121.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 106.
+
+On its own extraction it read +10.6 ps of setup and -3.5 ps of hold. The final stage then stopped at
+its placement check:
+
+::
+
+   [INFO DPL-0001] Placed 1158675 filler instances.
+   [WARNING DPL-0006] Site aligned check failed (45).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The 45 cells are the patch's first 45 hold buffers (``patch_hold0`` to ``patch_hold44``), 40 of them
+at retime A's data pins, one at a head's scan input and four at gate inputs, all in the port row and none on a row, where
+``insert_buffer`` had put them. The stage took its list of routed cells before the port-row step,
+and that step destroyed 45 delay buffers, so the first 45 new buffers took their handles, counted as
+routed cells and were locked through legalisation. The violations lie around them. The list is now
+taken after the port-row and slew steps; that change has not been run. Whether the ``DRT-1231`` of
+top-patch-3 came from the same cells was not settled: none of them lies near the pin that it names.
+No database of top-eco-18 has been through sign-off.
+
 The port-register skew
 ----------------------
 

@@ -65,17 +65,20 @@ proc port_reference_offset {clock} {
   return $worst
 }
 
-# the cells as routed, so that legalisation moves only new and resized cells
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts $inst [$inst getPlacementStatus]
-}
-
 source [file dirname [info script]]/top_grt_layers.tcl
 global_route -start_incremental -allow_congestion
 
 source [file dirname [info script]]/top_port_skew.tcl
 source [file dirname [info script]]/top_slew.tcl
+
+# the cells as routed, so that legalisation moves only new and resized cells
+# The list is taken after the bypasses, because a new buffer can take the handle of a bypassed
+# one: taken before them, the first 45 hold buffers of top-patch-4 counted as routed cells, stayed
+# locked at their data pins off the rows, and the route left 106 violations around them.
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts $inst [$inst getPlacementStatus]
+}
 
 # hold ends that the ECO's full route left short
 # The ECO repairs hold before its full route, which moved the ingress into retime A by up to 12 ps

@@ -9,54 +9,44 @@ packs the tile outputs onto two egress streams of four groups a beat. There are 
 
 ![the top of top-eco-16 after its final stage](runs/agg_top-final.png)
 
-The design as a whole is not signed off. Release 1.0 is made from the best routed databases, the
-tile of tile-final-5 (sources `5649271`) and the top of top-eco-16 (sources `e7ad9fd`), with the open
-items below. It was not rebuilt by one clean `make signoff`, and the stages before the ECO have
-changed since top-route-12 (the south-edge pins' clearance in `a73d712`, the lift of repair buffers
-over the south row in `3a4e3fb`, the global route's M7 capacity in `a592b17`), and a patch stage now
-follows the trim, so such a rebuild gives other databases, as top-eco-17 below. The tile (`agg_tile`) is signed off: its whole sign-off run gives
-`SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87% utilization), and so does its run with
-`--release` (`runs/agg_tile-release-signoff.txt`). Rebuilt from the present sources as tile-final-6, it
-gives the same cells, slacks and verdict, with the bench's new scan run (`runs/agg_tile-final-6-signoff.txt`). The top (`agg_top`) has a port row of cell rows
-along the south edge for its port registers, clocked from a trunk of its own (record
-`runs/top-port-row.rst`). Its routed database is the ECO stage run on the routed database of
-top-route-12 (record `runs/top-eco-15.rst`), which repairs slew, setup and hold with new cells and
-routes the whole top again, followed by a trim stage that changes only threshold-voltage flavours on
-the ECO's wires (record `runs/top-eco-16.rst`). Its whole sign-off run with `--record` gives
-`SIGNOFF FAIL agg_top` (summary lines in `runs/agg_top-eco-16-signoff.txt`, figures in
-`runs/signoff.csv`): setup, hold and the port-register skew pass, and so do the grid, the static
-drop and `make ir-instances`, but LVS finds two supply shorts and routing nine shorts on M3 and M6,
-so that database cannot pass chip LVS (open items below).
+The design as a whole is not signed off. The tile (`agg_tile`) is: its whole sign-off run gives
+`SIGNOFF PASS agg_tile` (setup +18.0 ps, hold +1.3 ps, 51.87% utilization), first as tile-final-5
+(also with `--release`, `runs/agg_tile-release-signoff.txt`) and again as tile-final-6, rebuilt from
+the present sources with the same cells and slacks (`runs/agg_tile-final-6-signoff.txt`).
 
-The latest run of the top, top-eco-17, is made from the present sources (`a592b17`, where the global
-route gives M7 over the rows the tracks that its grid has) through the tree stage of top-cts-36, the
-global route of top-grt-31 with zero overflow, a detailed route that ended with 2 violations, the ECO
-(1 violation after its full route), the trim and the final stage (record `runs/top-eco-17.rst`). Its
-whole sign-off run with `--record` (`runs/agg_top-eco-17-signoff.txt`, 23 passed) finds no routing
-violation, no LVS short and no DRC marker beyond a stock block's, and brings the slew misses from 72
-pins to 8, but hold fails at the fast corner, because the flow's stages count the ingress budget at
-FF from another register than sign-off does, and the port-register skew fails at SS and TT. A patch
-stage that repairs those hold ends on the routed database is committed (`c8e9f9d`), tried once
-without the port correction, and not yet run to its end with it.
+Release 1.0 is the tile of tile-final-5 (sources `5649271`) and the top of top-eco-16 (sources
+`e7ad9fd`), the best routed databases when it was made, with the open items below. Its top fails
+sign-off (`runs/agg_top-eco-16-signoff.txt`): setup, hold, the port-register skew, the grid and the
+static drop pass, but LVS finds two supply shorts and routing nine shorts on M3 and M6, so that
+database cannot pass chip LVS. The databases of release 1.0 were in an earlier build folder and have
+not been made again, and no later top is free of shorts and signed off to replace it.
 
-The build folder of those runs is gone, and with it the databases of release 1.0 and of top-eco-17,
-which have not been made again. Both levels are being built again from the present sources
-(`a293e0f`). The tile's rebuild, tile-final-6, repeats tile-final-5 and is signed off. The top's
-placement (top-place-32) and tree (top-cts-37) repeat top-place-31 and top-cts-36 figure for figure,
-and its global route (top-grt-34) ends with no overflow at -13.9 ps of setup and -3.5 ps of hold with
-1,374 hold buffers, against -25.4 ps, +2.5 ps and 1,662 in top-grt-31 (record `runs/top-eco-18.rst`).
-Its detailed route (top-route-14, 12 threads, 2 h 4 min) ended with 17 violations (top-route-13: 2),
-and the ECO, trim, patch and final stage had not been run on it when this was written. On the route's
-extraction at SS the port row's output registers sit about 30 ps after the mean (heads up to +72.8 ps)
-and retime A at the mean, about 30 ps later than the plan puts them, which would account for both the
-port-register skew and the ingress hold that failed in top-eco-17 (record `runs/top-eco-18.rst`). No database of the top made since top-eco-17 has been through sign-off, and the figures
-below are still those of top-eco-17. Open, with their figures and causes in `signoff/pending`:
+The top (`agg_top`) has a port row of cell rows along the south edge for its port registers, clocked
+from a trunk of its own (record `runs/top-port-row.rst`). After the detailed route, an ECO repairs
+slew, setup and hold with new cells and routes the whole top again, a trim changes only
+threshold-voltage flavours on the ECO's wires, and a patch bypasses the delay buffers of late port
+registers' clock lines, takes drivers still over the slew limit one drive strength up, puts hold
+buffers at the ends still short, and routes the whole top again (Specification, Timing results).
+The last top through sign-off is top-eco-17 (`a592b17`, before the patch stage): no routing
+violation, no LVS short and no DRC marker beyond a stock block's, but hold fails at FF and the
+port-register skew at SS and TT (`runs/agg_top-eco-17-signoff.txt`). Its database was lost with the
+same build folder.
+
+The top rebuilt from the present sources, top-eco-18 (record `runs/top-eco-18.rst`), repeats
+top-eco-17's synthesis, placement and tree. Its ECO's full route ended with 2 violations, one a
+supply short on M3, and the trim at +9.9 ps of setup and -5.7 ps of hold. The patch's first run
+(top-patch-3) brought the port registers from +72.2 ps to +45.4 ps of the mean at SS and stopped in
+its router (`DRT-1231`). Its second run (top-patch-4), which routes the whole top again, ended with
+106 routing violations in the port row, around 45 hold buffers that the stage had left locked off
+the rows, and its final stage stopped at the placement check. The stage now takes its list of routed
+cells after the port-row step, which mends that cause, and that change has not been run. No database of
+top-eco-18 has been through sign-off, so the open items below keep top-eco-17's figures:
 
 | Item | Figure in top-eco-17 (top-eco-16) | Cause |
 |---|---|---|
 | hold | -16.8 ps at FF at sign-off, 862 endpoints, the ingress into retime A (top-eco-16 passed, +1.5 ps) | the flow's stages load SS and FF together and count the ingress budget at FF from a register 11.5 ps later than the one sign-off takes at FF alone |
-| slew | 8 pins over 320 ps at SS, worst 355.7 ps (72 pins, worst 490.4 ps) | the inputs of five placement buffers, two AO22 and a retime B register, not yet read |
-| port-register skew at sign-off | 68.6 ps at SS (53 of 2,727 over 50 ps) and 56.7 ps at TT (top-eco-16 passed) | the output register heads of stream 1, clocked late at every corner without a later clock from the ECO |
+| slew | 8 pins over 320 ps at SS, worst 355.7 ps (72 pins, worst 490.4 ps) | the inputs of five placement buffers, two AO22 and a retime B register, not yet read; the patch now takes drivers still over 310 ps one drive strength up, not yet through sign-off |
+| port-register skew at sign-off | 68.6 ps at SS (53 of 2,727 over 50 ps) and 56.7 ps at TT (top-eco-16 passed) | the output register heads of stream 1, behind delay lines that the balance set on global-route estimates, which put the other registers about 43 ps later than the route's extraction; the patch's port-row step, not yet through sign-off, takes steps off those lines |
 | flat timing | `make flat-timing` | fails on top-eco-17 with tile-final-5: the top's ingress into retime A misses hold by 16.76 ps at FF (as at sign-off), and top-to-tile hold by 11.95 ps at FF (`gen_tile[4].u_retime_tile` into `u_tile4`); setup passes (+5.63 ps at SS), tile-to-top hold passes (+6.21 ps at FF); top-eco-16 failed tile-to-top hold by 4.43 ps |
 | port registers from the mean | -27.8 ps to +68.6 ps at SS, 391 beyond 30 ps (-41.5 ps to +42.7 ps, 413) | output register heads of stream 1 late at every corner |
 | hold buffers | 10,166 against fewer than 4,000 (10,938) | ingress into retime A and the tiles' egress into the skids |
