@@ -202,7 +202,6 @@ drop_m8_pin_guides
 
 # M8 carries power only
 detailed_route -output_drc $reports/patch_drc.rpt -drc_report_iter_step 1 \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 1
 
 # the database goes out before the extraction, which would drop the router's patches
