@@ -9,13 +9,12 @@ defined in the Interface document and the structure of the block in the Specific
 The layout described here is that of the Specification (Floorplan), with the port row under the south
 row, output registers at the egress pins and every scan chain ending beside the west pins. Its outline,
 pin positions, bump map and scan chains are given from it. The release database is the top of run
-top-patch-5 (the top-eco-18 rebuild, made by ``make top-gds`` at commit ``12cbc50``) with the tile of
-tile-final-6. Each table names its run.
+top-patch-6 (made by ``make top-gds`` at commit ``de4d3df``) with the tile of tile-final-6. Each table
+names its run.
 
 That database is not signed off. Its sign-off run finds no LVS short and no routing short, but the
-router left two M3 spacing markers between a scan enable branch and ``VSS`` in the port row, and laid
-112 um of 86 signal nets on M8, which is meant for power only (Routing layers). Both stay inside the
-block's abstract.
+router left two M3 spacing markers between a scan enable branch and ``VSS`` in the port row, inside
+the block's abstract, and hold at FF misses by 0.56 ps at one endpoint inside the top.
 
 Outline
 -------
@@ -130,33 +129,35 @@ Mode        ``clk`` period  ``scan_en``
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the clock pin, so
 the chip's tree must deliver the partners' clocks at the clock pin's arrival plus that mean. The table
-gives the mean and the tile clock pins' arrival in top-patch-5 on its extracted wires (``make
+gives the mean and the tile clock pins' arrival in top-patch-6 on its extracted wires (``make
 top-clocks`` on its final SPEF). The Liberty columns give the earliest and latest arrival at the top's
 registers, without on-chip variation, as the timing model states them at ``clk``. Each timing model is
 written in an OpenROAD session of its own from the routed database, its extracted SPEF and the flow
 mode's constraints, with the clock propagated and ``clk`` left undriven, so that the chip's own driver
-is not counted twice (``make handoff``). The models of top-patch-5 have not been written yet, so those
-two columns, and the pin table under Port timing, are those of top-eco-16 with the views of
-tile-final-5.
+is not counted twice (``make handoff``). In the models of top-patch-6 the minimum clock tree path
+exceeds the maximum at every corner, unlike those of top-eco-16 (417.2 ps and 742.4 ps at SS), and the
+cause has not been analysed, so the chip should take the mean arrival of the table and not the two
+Liberty columns.
 
 =========== ======================= ======================= ================================ =================
 Corner      Liberty minimum clock   Liberty maximum clock   Mean arrival at the top's        Tile clock pins,
             tree path, rise (ps),   tree path, rise (ps),   registers, to be matched (ps)    arrival (ps)
-            top-eco-16              top-eco-16
+            top-patch-6             top-patch-6
 =========== ======================= ======================= ================================ =================
-SS          417.2                   742.4                   663.7                            470.9 to 496.9
-TT          327.8                   572.9                   512.4                            372.0 to 393.5
-FF          273.3                   473.4                   425.7                            309.6 to 334.5
+SS          610.9                   490.1                   663.7                            470.7 to 496.8
+TT          474.2                   390.0                   512.5                            372.0 to 393.5
+FF          389.7                   332.3                   425.7                            309.3 to 334.5
 =========== ======================= ======================= ================================ =================
 
 The mean arrival is the midpoint of the early and late rising edge, averaged over the 13,035 registers
 of the top, as the port budgets take it. Those registers receive the edge from 634.3 ps to 709.4 ps at
 SS. The tiles' registers lie their own insertion delay behind the tile clock pins, 263.4 ps at SS by
-the tile's Liberty, and come 70.6 ps to 96.6 ps after the top's mean at SS. The registers on port paths
+the tile's Liberty, and come 70.4 ps to 96.5 ps after the top's mean at SS. The registers on port paths
 are to lie within 30 ps of the mean at every corner (Specification, Timing budgets), and sign-off holds
-them within 50 ps. In top-patch-5 they lie from -23.9 ps to +42.0 ps of the mean at SS, 192 of the
-2,732 beyond 30 ps, from -19.6 ps to +35.5 ps at TT (52 beyond) and from -18.6 ps to +31.9 ps at FF (16
+them within 50 ps. In top-patch-6 they lie from -23.9 ps to +42.0 ps of the mean at SS, 192 of the
+2,732 beyond 30 ps, from -19.6 ps to +35.6 ps at TT (52 beyond) and from -18.6 ps to +32.0 ps at FF (16
 beyond), the late end at the output register heads of stream 1, so the 30 ps window is open.
+Sign-off's 50 ps window passes at every corner.
 
 Port timing
 -----------
@@ -191,30 +192,29 @@ chain's first register, which takes its functional input while ``scan_en`` is lo
 ``scan_in`` is live there.
 
 The Liberty views state the timing at the pins against the clock pin's edge. The figures below are the
-ranges over each group of pins in the views of top-eco-16, outputs at the loads of the budget table
-(the views of top-patch-5 have not been written).
+ranges over each group of pins in the views of top-patch-6, the later of rise and fall, outputs at the
+loads of the budget table.
 A negative setup value is the time by which data may arrive after the clock pin's edge.
 
 =============================== ======================= ======================= =========================
 Ports                           Setup at SS (ps)        Hold at FF (ps)         Clock to output (ps)
 =============================== ======================= ======================= =========================
-ingress inputs                  -483.0 to -215.4        297.7 to 358.1
-``egr_ready``                   -306.5 to -292.7        345.7 to 349.1
-``rst_n``                       -419.2 to -374.4        309.8 to 320.2
-``scan_en``                     945.9 to 950.0          306.6 to 307.0
-``scan_in``                     -496.6 to 136.2         -201.1 to 353.8
-``ing_credit``                                                                  792.9 to 836.7 at SS,
-                                                                                500.4 to 525.7 at FF
-egress outputs                                                                  789.2 to 864.9 at SS,
-                                                                                489.9 to 537.7 at FF
-``scan_out``                                                                    770.2 to 806.8 at SS,
-                                                                                476.6 to 497.6 at FF
+ingress inputs                  -464.6 to -230.4        311.6 to 355.9
+``egr_ready``                   -309.4 to -307.7        344.9 to 346.2
+``rst_n``                       -334.2                  292.6
+``scan_en``                     982.7                   275.5
+``scan_in``                     -467.5 to 278.2         -352.6 to 362.4
+``ing_credit``                                                                  820.7 to 848.8 at SS,
+                                                                                515.4 to 529.7 at FF
+egress outputs                                                                  808.7 to 866.0 at SS,
+                                                                                493.5 to 540.5 at FF
+``scan_out``                                                                    763.5 to 799.1 at SS,
+                                                                                471.9 to 493.4 at FF
 =============================== ======================= ======================= =========================
 
-With the mean arrival of 663.7 ps at SS (top-patch-5), the 500 ps egress budget needs every egress
-output at the pin within 1,163.7 ps of the clock pin's edge. In top-eco-16, with a mean of 674.4 ps,
-every egress pin is driven by an output
-register in the port row directly above it, and the slowest takes 864.9 ps. In top-route-4, whose
+With the mean arrival of 663.7 ps at SS (top-patch-6), the 500 ps egress budget needs every egress
+output at the pin within 1,163.7 ps of the clock pin's edge. Every egress pin is driven by an output
+register in the port row directly above it, and the slowest takes 866.0 ps. In top-route-4, whose
 egress outputs still came from the output buffer in the spine, the slowest took 1,191 ps.
 
 Ingress partner
@@ -293,7 +293,7 @@ Chains              Contents                                            Length i
                     the chain-end register                              and 38, 1,626 for 34, 37 and 39
 =================== =================================================== ================================
 
-The lengths of the top's own chains are those of top-patch-5 and top-eco-16 alike, since the scan
+The lengths of the top's own chains are those of top-patch-6 and top-eco-16 alike, since the scan
 stitch is made at placement and kept by the later stages. In the stitched netlist a chain-end register takes the chain's last flop
 on both its functional and its scan input, so ``scan_in`` reaches only the first flop of its chain. In top-route-4, before the output registers and the chain-end registers, they were 1,487
 and 1,488 flops. The new layout has 72,555 flops in its chains in all.
@@ -362,10 +362,10 @@ The tile pitch is not a multiple of the bump pitch, so the four tiles of a row m
 four offsets, and each instance is analysed alone (``make ir-instances``). The tile's drop is computed
 with the tile fed at that instance's own M7-to-M6 vias, and added to the top's drop at the same tile.
 
-The figures below are those of run top-patch-5 with tile-final-6 (``make ir-instances``, excerpt in
-``runs/agg_top-eco-18-ir.txt``). The activity is that of the tile bench's workload run (seed 1,
+The figures below are those of run top-patch-6 with tile-final-6 (``make ir-instances``, excerpt in
+``runs/agg_top-patch-6-ir.txt``). The activity is that of the tile bench's workload run (seed 1,
 3,147 cycles on the tile's final netlist, at TT), which gives 17.99 mW a tile. The top's cells draw
-101.06 mW, with their ingress ports and the tiles' egress data toggling at the rates of that run. The
+101.07 mW, with their ingress ports and the tiles' egress data toggling at the rates of that run. The
 offset is that of the bump array from the tile's origin in the tile's own frame, and the net is that of
 the bump at the offset.
 
@@ -377,7 +377,7 @@ Instance    Orient Bump offset dx, dy (um) Net     Rail   Top (mV)   Tile (mV)  
 ``u_tile1`` R0     30.815, 12.160          VSS     VDD    10.08      5.02        15.10        2.157%
                                                    VSS    13.30      4.54        17.84        2.549%
 ``u_tile2`` R0     44.303, 12.160          VDD     VDD    12.68      4.10        16.78        2.398%
-                                                   VSS    9.92       4.47        14.39        2.056%
+                                                   VSS    9.93       4.47        14.40        2.057%
 ``u_tile3`` R0     7.791, 12.160           VDD     VDD    10.70      4.27        14.97        2.139%
                                                    VSS    10.90      4.77        15.68        2.239%
 ``u_tile4`` MX     17.327, 21.070          VSS     VDD    9.24       4.27        13.51        1.931%
@@ -391,16 +391,14 @@ Instance    Orient Bump offset dx, dy (um) Net     Rail   Top (mV)   Tile (mV)  
 =========== ====== ======================= ======= ====== ========== =========== ============ =========
 
 The worst instance is ``u_tile1`` on ``VSS`` at 2.549%, of which the top gives 1.900% and the tile
-0.649%. The top's own cells reach 2.303% on ``VDD`` and 2.112% on ``VSS``, both at fillers in the
+0.649%. The top's own cells reach 2.302% on ``VDD`` and 2.109% on ``VSS``, both at fillers in the
 spine's lower half. In top-route-4, before the port row, the worst instance was the same at 2.708% and the top's
 own cells reached 3.028% on ``VDD`` at a clock buffer of the spine.
 
 Routing layers
 --------------
 
-The block routes its signals on M1 to M7, and the tiles on M1 to M6. M8 and M9 carry power only,
-except for 112 um of 86 signal nets on M8 inside the top of top-patch-5, where its patch stage left the
-global route's layer setting in place for the detailed route. The
+The block routes its signals on M1 to M7, and the tiles on M1 to M6. M8 and M9 carry power only. The
 abstract obstructs every layer from M1 to M9 over the block, so the chip routes no signal across it, and
 its supply reaches the block only through the bumps on the M9 straps. Chip signals meet the block at its
 pins on the south edge (M7) and the west edge (M6).
@@ -434,4 +432,5 @@ every view gets the slowest clock-to-output. The models use the flow mode of the
 times every port, including ``scan_en`` and ``scan_in``. The constraints of each mode count the port
 budgets from a register at the mean clock arrival of the routed layout (``-reference_pin``). In the test
 of ``make handoff`` on top-route-4 and tile-final-5 the top's abstract took 13 s and its timing models 63 s
-at SS, 63 s at TT and 66 s at FF, and the whole collection 7 minutes.
+at SS, 63 s at TT and 66 s at FF, and the whole collection 7 minutes. On top-patch-6 with tile-final-6 (on three
+cores) they took 26 s, 108 s, 111 s and 103 s, and the whole collection 12 minutes.

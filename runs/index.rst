@@ -167,6 +167,9 @@ top-patch-3 (stopped)            ``67636c8``  patch        -          -         
 top-patch-4                      ``2f94e08``  patch        +10.6      0            -3.5       -         106     -
 top-patch-5                      ``12cbc50``  patch        +9.4       0            -1.2       -         2       -
 top-patch-5, sign-off            ``12cbc50``  sign-off     +26.9      0            -1.2       -         2       10,579 (own)
+top-patch-6 (stopped, DRT-0509)  ``f34a667``  patch        -          -            -          -         -       -
+top-patch-6                      ``de4d3df``  patch        +9.4       0            -0.6       -         2       -
+top-patch-6, sign-off            ``de4d3df``  sign-off     +24.6      0            -0.6       -         -        -
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them
@@ -204,7 +207,7 @@ top-eco-16          5,647        732              as top-eco-15 (the trim adds n
 top-grt-31          5,789        1,662            1,639 endpoints at global route, classes not read
 top-eco-17          5,789        1,662            2,715 in the ECO at 2,762 endpoints (10,166 in all); top-patch-1 adds 65
 top-grt-34          5,789        1,374            1,356 endpoints at global route (top-cts-37 as top-cts-36), classes not read
-top-eco-18          5,789        1,374            2,658 in the ECO at 2,717 endpoints; top-patch-3 and top-patch-5 add 1,061
+top-eco-18          5,789        1,374            2,658 in the ECO at 2,717 endpoints; top-patch-3, -5 and -6 add 1,061
 =================== ============ ================ ====================================================
 
 Records
@@ -252,16 +255,16 @@ Pictures: ``agg_tile-final.png`` (routed tile of tile-final-5, one colour per un
 ``agg_top-cts.png`` (the top after its clock tree, run top-cts-10), ``agg_top-final.png`` (the
 top of top-eco-16 after its final stage, the layout of top-eco-15), ``agg_top-eco-17-final.png`` (the
 top of top-eco-17 after its final stage), ``agg_top-eco-18-final.png`` (the top of top-patch-5 after its
-final stage), ``agg_top-place.png`` (the placed top with its 48-row port row along the
+final stage, and of top-patch-6, whose final stage wrote the same file), ``agg_top-place.png`` (the placed top with its 48-row port row along the
 south edge, run top-place-16) and ``agg_top-grt.png`` (the top of top-grt-18 after its global
 route and repairs, cells only), each written by ``scripts/top_picture.tcl``. The top's sign-off figures are in records ``top-first-pass.rst``,
 ``top-clock-branches.rst``, ``top-route-10.rst``, ``top-route-11.rst``, ``top-route-12.rst``,
 ``top-eco-13.rst``, ``top-eco-15.rst``, ``top-eco-16.rst``, ``top-eco-17.rst`` and ``top-eco-18.rst``;
 the runs of top-route-10 to top-route-12, top-eco-13 and top-eco-15 to top-eco-17 each give ``SIGNOFF FAIL agg_top``,
 their summary lines are in ``agg_top-route-10-signoff.txt`` to ``agg_top-route-12-signoff.txt``,
-``agg_top-eco-13-signoff.txt``, ``agg_top-eco-15-signoff.txt``, ``agg_top-eco-16-signoff.txt`` and ``agg_top-eco-17-signoff.txt``, and the figures of the latest,
+``agg_top-eco-13-signoff.txt``, ``agg_top-eco-15-signoff.txt``, ``agg_top-eco-16-signoff.txt``, ``agg_top-eco-17-signoff.txt``, ``agg_top-eco-18-signoff.txt`` (top-patch-5) and ``agg_top-patch-6-signoff.txt``, and the figures of the latest,
 written with ``--record``, in ``signoff.csv``. ``agg_top-route-11-ir.txt``, ``agg_top-route-12-ir.txt``,
-``agg_top-eco-15-ir.txt``, ``agg_top-eco-16-ir.txt`` and ``agg_top-eco-17-ir.txt`` hold the lines of ``make ir-instances`` on those runs. The tile's run with
+``agg_top-eco-15-ir.txt``, ``agg_top-eco-16-ir.txt``, ``agg_top-eco-17-ir.txt`` and ``agg_top-patch-6-ir.txt`` hold the lines of ``make ir-instances`` on those runs. The tile's run with
 ``--release`` on tile-final-5 gives ``SIGNOFF PASS agg_tile`` (``agg_tile-release-signoff.txt``). Hold figures of sign-off rows
 are at FF, where the worst hold lies, and those of the top's global-route rows are the worse of
 SS and FF.

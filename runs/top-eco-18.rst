@@ -274,3 +274,88 @@ levels              passes with the tile's run at ``1c3182b``
 The top of top-patch-5 has no short in LVS or routing, so it replaces top-eco-16 as the release's
 top. The whole run's ``--record`` wrote the figures of its checks that ran to ``runs/signoff.csv``, so
 the top's timing figures are absent there and are given here and in the excerpt.
+
+The patch on M2 to M7, top-patch-6
+----------------------------------
+
+The first run of the stage at ``f34a667`` stopped before its route, since the router of this
+OpenROAD refuses its layer options:
+
+::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The options were taken out (``de4d3df``). The ``set_routing_layers -signal M2-M7`` before the route,
+which the ECO also has, is what bounds the router. top-patch-6 (sources ``de4d3df``, 12 threads,
+``make top-patch`` then ``make top-final top-gds top-final-picture`` at 8) ran on the same trim
+database as top-patch-5, and its steps before the route printed the same lines: 45 delay buffers
+bypassed, 37 drivers one drive stronger, 1,061 hold buffers at 1,061 pins. The route took 1 h 32 min
+(peak 36.3 GB) and laid no wire on M8 in any round:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 24343.
+   Total wire length on LAYER M8 = 0 um.
+   ...
+   [INFO DRT-0199]   Number of violations = 2.
+   Total wire length on LAYER M8 = 0 um.
+
+The two markers that remain are those of top-patch-5, at the same places: M3 spacing between a
+scan enable branch and ``VSS`` at (401.8, 7.0) and (493.9, 10.8). At each, a vertical M3 segment of
+the scan enable net ends 14 nm below the M3 landing of the grid's via stack from the ``VSS``
+follow-pin on M2 to the M7 strap over the port row (``VIA23`` and ``VIA34`` of 0.37 um at x 401.75 to
+402.12 and 493.91 to 494.28), read on the database of top-patch-5. They come from the router's
+access to the SE pins of the port registers below the strap, not from the layer change, and the
+stage has no step that keeps signal wires off those landings. The stage's own extraction with SS and
+FF loaded reads +9.4 ps of setup and -0.6 ps of hold (top-patch-5: +9.4 ps and -1.2 ps). The final
+stage wrote the same layout picture, byte for byte, as for top-patch-5.
+
+Sign-off of top-patch-6
+-----------------------
+
+``signoff run signoff/agg_top.toml -j 8 --record`` on top-patch-6 with tile-final-6 and the RTL at
+``de4d3df`` (excerpt ``agg_top-patch-6-signoff.txt``), pinned to 12 cores. The project's checks ran
+beside it one at a time on the other three cores, and none of the run's checks that ended had hit a
+time-out. The timing group's port-register audits ran one mode after another at SS, about 42 minutes
+each, so the clocks check ended after 3 h 3 min.
+
+=================== ===================================================== ==========================
+Check               top-patch-6                                           top-patch-5
+=================== ===================================================== ==========================
+LVS                 passes, no short (7 of 7)                             the same
+DRC                 passes (3 of 3 judged items, 341 of 1,705 windows)    not judged (time-out)
+setup               +24.6 ps at SS                                        +26.9 ps
+hold                -0.56 ps at FF, 1 endpoint in each mode               -1.2 ps, 8 endpoints
+slew                22 pins over 320 ps at SS, worst 400.1 ps             28 pins, worst 400.4 ps
+port registers      pass at every corner                                  not judged
+static drop         1.60% on ``VDD``, 1.72% on ``VSS`` at 0.212 W         the same
+routing             had not ended [#]_                                    2 M3 markers, M8 wires
+=================== ===================================================== ==========================
+
+.. [#] The routing check was still running its DRC passes over the routed wires, window by window,
+   when this record was written, 3.5 h into the run; the patch stage's own route had left the two M3
+   markers above and no wire on M8.
+
+The hold end is the one of top-patch-5, a tile skid head into a column skid head
+(``gen_tile[5].u_tile_skid.head_stored[181]`` into ``gen_column[1].u_column_skid.head_stored[249]``).
+The three worst slew pins are the far ends of single-load crossing nets of 175 um to 182 um driven by
+a BUFx16f (``crossing_net_194328420`` into ``place18325``), which a stronger driver does not mend, and
+14 of the others are A2 pins of AOI cells; the one read, ``_35190_/A2``, hangs on ``net16059``, a
+BUFx5 with 61 loads. The pending rows for DRC's time-out and the port-register skew at SS and TT were
+removed, since nothing failed under them.
+
+Project checks on top-patch-6, with the same figures as top-patch-5 where not given: ``make
+layout-checks`` 13 of 13 (no signal wire on M8), ``make scan-shift-top``, ``make four-state-top`` and
+``make scan-paths`` pass, ``make ir-instances`` 2.549% worst (excerpt ``agg_top-patch-6-ir.txt``),
+``make top-clocks`` -23.9 ps to +42.0 ps of the mean at SS, ``make flat-timing`` fails top-to-tile
+hold by 12.31 ps at FF and 0.54 ps at TT, and ``make handoff`` passes in 12 minutes. In the top's
+timing models that it writes, the minimum clock tree path at ``clk`` exceeds the maximum at every
+corner:
+
+::
+
+   agg_top_SS.lib clk clock tree path: min rise 610.9 fall 671.5, max rise 490.1 fall 533.6 ps
+   agg_top_TT.lib clk clock tree path: min rise 474.2 fall 506.9, max rise 390.0 fall 422.9 ps
+   agg_top_FF.lib clk clock tree path: min rise 389.7 fall 409.4, max rise 332.3 fall 360.1 ps
+
+The models of top-eco-16 gave 417.2 ps and 742.4 ps at SS. The cause was not analysed.
