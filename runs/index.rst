@@ -169,7 +169,7 @@ top-patch-5                      ``12cbc50``  patch        +9.4       0         
 top-patch-5, sign-off            ``12cbc50``  sign-off     +26.9      0            -1.2       -         2       10,579 (own)
 top-patch-6 (stopped, DRT-0509)  ``f34a667``  patch        -          -            -          -         -       -
 top-patch-6                      ``de4d3df``  patch        +9.4       0            -0.6       -         2       -
-top-patch-6, sign-off            ``de4d3df``  sign-off     +24.6      0            -0.6       -         -        -
+top-patch-6, sign-off            ``de4d3df``  sign-off     +24.6      0            -0.6       -         2       10,579 (own)
 ================================ ============ ============ ========== ============ ========== ========= ======= ================
 
 Hold buffers of the top's runs since the clock branches, with the path classes that need them

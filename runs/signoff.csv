@@ -21,6 +21,12 @@ agg_top,bench_rows_per_cycle,64
 agg_top,cell_area_um2,10579.4
 agg_top,core_area_um2,163119
 agg_top,die_area_um2,163119
-agg_top,power_mw,211.683
+agg_top,excepted_endpoints,80
+agg_top,exceptions,2
+agg_top,hold_slack_ns,-0.000558
+agg_top,period_ns,1
+agg_top,power_mw,211.685
+agg_top,setup_slack_ns,0.024581
 agg_top,synth_cells,29547
+agg_top,timed_endpoints,100095
 agg_top,wire_length_um,1.48574e+06

@@ -315,9 +315,12 @@ Sign-off of top-patch-6
 
 ``signoff run signoff/agg_top.toml -j 8 --record`` on top-patch-6 with tile-final-6 and the RTL at
 ``de4d3df`` (excerpt ``agg_top-patch-6-signoff.txt``), pinned to 12 cores. The project's checks ran
-beside it one at a time on the other three cores, and none of the run's checks that ended had hit a
+beside it one at a time on the other three cores, and none of its checks hit a
 time-out. The timing group's port-register audits ran one mode after another at SS, about 42 minutes
-each, so the clocks check ended after 3 h 3 min.
+each, so the clocks check ended after 3 h 3 min and the
+whole run after 3 h 33 min, with ``SIGNOFF FAIL agg_top``: besides the open items, the routing, DRC
+and clocks checks failed on pending rows under which nothing failed (M8, DRC's time-out and the
+port-register skew), which were removed.
 
 =================== ===================================================== ==========================
 Check               top-patch-6                                           top-patch-5
@@ -329,22 +332,15 @@ hold                -0.56 ps at FF, 1 endpoint in each mode               -1.2 p
 slew                22 pins over 320 ps at SS, worst 400.1 ps             28 pins, worst 400.4 ps
 port registers      pass at every corner                                  not judged
 static drop         1.60% on ``VDD``, 1.72% on ``VSS`` at 0.212 W         the same
-routing             had not ended [#]_                                    2 M3 markers, M8 wires
+routing             2 M3 markers (scan enable to ``VSS``), nothing on M8  2 M3 markers, M8 wires
 =================== ===================================================== ==========================
-
-.. [#] The routing check was still running its DRC passes over the routed wires, window by window,
-   when this record was written, 3.5 h into the run; the patch stage's own route had left the two M3
-   markers above and no wire on M8.
 
 The hold end is the one of top-patch-5, a tile skid head into a column skid head
 (``gen_tile[5].u_tile_skid.head_stored[181]`` into ``gen_column[1].u_column_skid.head_stored[249]``).
 The three worst slew pins are the far ends of single-load crossing nets of 175 um to 182 um driven by
 a BUFx16f (``crossing_net_194328420`` into ``place18325``), which a stronger driver does not mend, and
 14 of the others are A2 pins of AOI cells; the one read, ``_35190_/A2``, hangs on ``net16059``, a
-BUFx5 with 61 loads. The pending rows for DRC's time-out and the port-register skew at SS and TT were
-removed, since nothing failed under them.
-
-Project checks on top-patch-6, with the same figures as top-patch-5 where not given: ``make
+BUFx5 with 61 loads. Project checks on top-patch-6, with the same figures as top-patch-5 where not given: ``make
 layout-checks`` 13 of 13 (no signal wire on M8), ``make scan-shift-top``, ``make four-state-top`` and
 ``make scan-paths`` pass, ``make ir-instances`` 2.549% worst (excerpt ``agg_top-patch-6-ir.txt``),
 ``make top-clocks`` -23.9 ps to +42.0 ps of the mean at SS, ``make flat-timing`` fails top-to-tile

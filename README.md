@@ -24,7 +24,7 @@ The release is the tile of tile-final-6 and the top of top-patch-6 (`make top-gd
 record `runs/top-eco-18.rst`), the top rebuilt from its sources with the patch stage routing on M2 to
 M7 only. It replaces release 1.0 (tile-final-5 and top-eco-16), whose top had two supply shorts in LVS
 and nine routing shorts and whose databases were lost. The top of top-patch-6 passes LVS and DRC
-and has no signal wire on M8, but it is not signed off (`runs/agg_top-patch-6-signoff.txt`). Its
+and has no signal wire on M8, but it is not signed off: its whole sign-off run gives `SIGNOFF FAIL agg_top` on the items below and on three pending rows that no longer failed and were removed, so every failure of that run now stands under a row of `signoff/pending` (the run was not repeated) (`runs/agg_top-patch-6-signoff.txt`). Its
 open items are in the table below.
 
 The top (`agg_top`) has a port row of cell rows along the south edge for its port registers, clocked
@@ -64,7 +64,7 @@ buffers at the ends still short, and routes the whole top again (Specification, 
 | DRC, LVS, routing, tile | clean | 0 beyond stock markers, clean, clean | sign-off of tile-final-5 |
 | cells, tile | 26,000 planned, 52,000 ceiling | 38,801 at synthesis, 40,892 routed | tile-final-5 |
 | cells, top's own logic | 15,000 planned, 30,000 ceiling | 29,547 at synthesis, 27,507 without its 2,040 buffers, 13,035 flops (with the output register and chain ends); 60,269 standard cells in the final stage of top-patch-6 (`make layout-checks`, filler, tap and decap cells not counted), as in top-patch-5; top-eco-17 had 59,682 | top-eco-18 synthesis, top-patch-6 |
-| DRC, LVS, routing, top | clean | sign-off of top-patch-6: LVS passes with no short; DRC passes (341 of 1,705 windows drawn); routing had not ended when this was written (its DRC checks of the routed wires were still running after 3.5 h); the patch's own route left the 2 M3 spacing markers of top-patch-5 (scan enable to `VSS`, no short) and `make layout-checks` finds no signal wire on M8; top-patch-5 had 86 nets on M8 and no DRC verdict, top-eco-16 had 2 LVS shorts and 9 routing shorts (open) | sign-off of top-patch-6, `de4d3df` |
+| DRC, LVS, routing, top | clean | sign-off of top-patch-6: LVS passes with no short; DRC passes (341 of 1,705 windows drawn); routing fails on 2 M3 spacing markers (scan enable to `VSS`, no short) and has no wire on M8; top-patch-5 had 86 nets on M8 and no DRC verdict, top-eco-16 had 2 LVS shorts and 9 routing shorts (open) | sign-off of top-patch-6, `de4d3df` |
 | mutants caught | 85% of 30, 70% of 20 in control | tile passes with 1 survivor (review W3), top passes with 1 survivor (review W2), both with the scan runs | `signoff run --only coverage,mutants` at `bd9bad5` |
 | coverage | 90% lines and branches | tile and top pass, also in CI | `signoff run --only coverage,mutants` at `bd9bad5` |
 
